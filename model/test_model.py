@@ -34,7 +34,16 @@ from bugle_model import (
     variable_value,
     word_from_float,
 )
-from make_cases import EDGE_WORDS, WIDE_WORDS, rounding_pairs
+from make_cases import (
+    CASES,
+    EDGE_WORDS,
+    WIDE_WORDS,
+    encode_case,
+    fill_lanes,
+    generate,
+    package_lanes,
+    rounding_pairs,
+)
 
 ONE = 0x3F800000
 MINUS_ONE = 0xBF800000
@@ -268,6 +277,37 @@ def test_tree_order_in_one_group():
     assert engine.results == [(0, 0x4B800001)]
 
 
+@pytest.mark.parametrize("lanes, expected", [(3, TWO_TO_24), (4, 0x4B800001), (5, 0x4B800002)])
+def test_segment_sum_follows_tree_table(lanes, expected):
+    # 2^24 then ones: every 1 added to 2^24 alone is lost to the tie, and each pair
+    # of ones summed first survives. 2^24 + 3 ties up to 2^24 + 4.
+    products = [TWO_TO_24] + [ONE] * (lanes - 1)
+    assert Engine(lanes)._segment_sum(products, 0, lanes - 1) == expected
+
+
+def test_three_lane_tree_order():
+    # (p0 + p1) + p2. The other grouping, p0 + (p1 + p2), swaps the two results.
+    engine = run_rows([[(0, 0), (0, 1), (0, 1)], [(0, 1), (0, 1), (0, 0)]], [TWO_TO_24, ONE], [ONE],
+                      engine=Engine(3))
+    assert engine.results == [(0, TWO_TO_24), (1, 0x4B800001)]
+
+
+def test_three_lane_tail_segment():
+    # A row end on lane 0 leaves the tail p1 + p2 = 2^24 + 1, which rounds to 2^24
+    # and cancels against the next group's -2^24. Had p0 = 2 joined the tail, 4 would remain.
+    rows = [[(0, 3)], [(0, 0), (0, 1), (0, 2)]]
+    engine = run_rows(rows, [TWO_TO_24, ONE, 0xCB800000, TWO], [ONE], split=[3, 1], engine=Engine(3))
+    assert engine.results == [(0, TWO), (1, POSITIVE_ZERO)]
+
+
+def test_three_lane_head_segment():
+    # A row end on lane 1 gives the head p0 + p1 with lane 2 bypassed, and the tail p2
+    # alone opens the next row.
+    rows = [[(0, 0), (0, 2)], [(0, 1), (0, 1)]]
+    engine = run_rows(rows, [TWO_TO_24, ONE, 0xCB800000], [ONE], split=[3, 1], engine=Engine(3))
+    assert engine.results == [(0, POSITIVE_ZERO), (1, TWO)]
+
+
 def test_tail_segment_order():
     # The tail of nonzeros 1 to 3 is p1 + (p2 + p3) = 2^24 + 2, and the row
     # ends with -2^24, leaving 2. The other grouping would leave 0.
@@ -356,11 +396,12 @@ def exact_rows(rng, block_count):
     return blocks, expected
 
 
-def test_encoder_and_engine_round_trip():
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_encoder_and_engine_round_trip(lanes):
     rng = random.Random(3)
     blocks, expected = exact_rows(rng, 12)
-    stream = encode_stream(blocks)
-    outcome = simulate(stream.beats, stream.loads)
+    stream = encode_stream([fill_lanes(block, lanes) for block in blocks])
+    outcome = simulate(stream.beats, stream.loads, lanes)
     assert outcome.errors == 0
     assert outcome.matrix_left == 0 and outcome.loads_left == 0
     assert outcome.blocks == 12
@@ -440,6 +481,16 @@ def test_length_error_discards_rest_of_block():
     assert engine.results[-1] == (7, 0x40800000)
 
 
+def test_group_beyond_lane_count_is_kind_error():
+    block = Block(rows=[[(0, 0), (0, 0), (0, 0), (0, 0)]])
+    for lanes, errors, results in ((3, ERROR_KIND, []), (4, 0, [(0, 0x40800000)])):
+        engine = Engine(lanes)
+        feed(engine, Block(dictionary=dictionary_of([ONE]), window=window_of([ONE])))
+        feed(engine, block)
+        assert engine.errors == errors
+        assert engine.results == results
+
+
 def test_kind_and_row_end_errors():
     for bad, expected in ((bytes([0x83, 0, 0]), ERROR_KIND), (skip_group_bytes(1), ERROR_KIND),
                           (bytes([0x03, 0, 0]), ERROR_KIND)):
@@ -506,3 +557,75 @@ def test_core_reset_and_ring_controls():
     engine.enable = True
     engine.run()
     assert engine.blocks == 2 and engine.errors == 0
+
+
+# CASE GENERATOR
+
+def test_package_lanes(tmp_path):
+    package = tmp_path / "bugle_pkg.sv"
+    for source, lanes in (("  localparam int LANES = 3;   // lanes\n", 3),
+                          ("  // localparam int LANES = 4;\n  localparam int LANES=5;\n", 5),
+                          ("  /* localparam int LANES = 5; */ localparam LANES = 4;\n", 4)):
+        package.write_text(f"package bugle_pkg;\n{source}endpackage\n")
+        assert package_lanes(str(package)) == lanes
+    for source in ("  localparam int LANE_COUNT = 3;\n", "  localparam int LANES = 6;\n",
+                   "  localparam int LANES = 3;\n  localparam int LANES = 4;\n", "  localparam int LANES = 2 + 1;\n"):
+        package.write_text(f"package bugle_pkg;\n{source}endpackage\n")
+        with pytest.raises(ValueError):
+            package_lanes(str(package))
+    with pytest.raises(ValueError):
+        package_lanes(str(tmp_path / "missing.sv"))
+    assert package_lanes() in (3, 4, 5)
+
+
+def test_fill_lanes():
+    rows = [[(k, 0) for k in range(4)] for _ in range(3)]
+    assert fill_lanes(Block(rows=rows, split="full"), 3).split == [3, 3, 3, 3]
+    assert fill_lanes(Block(rows=rows, split="full"), 4).split == [4, 4, 4]
+    assert fill_lanes(Block(rows=rows), 3).split == [3, 1, 3, 1, 3, 1]
+    assert fill_lanes(Block(rows=[[(0, 0)], [], [(0, 0)] * 5, Skip(2), [(0, 0)] * 2], split="full"), 3).split == [1, 3, 2, 2]
+    sizes = fill_lanes(Block(rows=rows * 20, split="random", seed=4), 3).split
+    assert sum(sizes) == 240 and max(sizes) == 3 and min(sizes) == 1
+    with pytest.raises(ValueError):
+        fill_lanes(Block(rows=rows, split=[4, 4, 4]), 3)
+
+
+def group_shapes(beats):
+    """(count, row-end lane or None) of each nonzero group of a stream of good blocks."""
+    shapes = []
+    data = b""
+    for beat, last in beats:
+        data += beat
+        if not last:
+            continue
+        position = 12
+        while position < len(data):
+            if data[position] == 0:
+                position = (position // 32 + 1) * 32
+                continue
+            if data[position] >> 6 == 0:
+                flags = data[position + 1] >> 4
+                shapes.append((data[position + 1] & 7, flags.bit_length() - 1 if flags else None))
+            position += data[position] & 0x3F
+        data = b""
+    return shapes
+
+
+def test_cases_fill_groups_to_three_lanes():
+    every = {(count, end) for count in (1, 2, 3) for end in [None] + list(range(count))}
+    full = {(3, end) for end in (None, 0, 1, 2)}
+    shapes = {name: group_shapes(encode_case(CASES[name](3), 3)[0]) for name in ("workload", "rows", "numerics", "random")}
+    assert max(count for name in shapes for count, _ in shapes[name]) == 3
+    assert sum(count != 3 for count, _ in shapes["workload"]) <= 2
+    assert full <= set(shapes["rows"])
+    assert set(shapes["numerics"]) == every
+    assert set(shapes["random"]) == every
+
+
+def test_cases_generate_for_three_lanes(tmp_path):
+    generate(str(tmp_path), 3, quiet=True)
+    for name in CASES:
+        with open(tmp_path / name / "meta.hex") as handle:
+            lines = handle.read().splitlines()
+        assert lines[0] == "// Generated by model/make_cases.py for LANES = 3; do not edit."
+        assert int(lines[-1], 16) == 3

@@ -33,12 +33,12 @@ module bugle_field_extractor
   // GROUP HEADER
   logic [2:0] count;
   logic [LANES-1:0] row_end_flags;
-  logic [7:0] width_codes;
+  logic [2*LANES-1:0] width_codes;
   logic [FIELD_REACH-1:0] fields;
 
   assign count = issue_bytes[10:8];
   assign row_end_flags = issue_bytes[12 +: LANES];
-  assign width_codes = issue_bytes[23:16];
+  assign width_codes = issue_bytes[16 +: 2*LANES];
   assign fields = issue_bytes[24 +: FIELD_REACH];
 
   // LANE WIDTHS
@@ -123,7 +123,7 @@ module bugle_field_extractor
   end
 
   // FIELD BITS
-  // The four lane shift trees start from this register rather than from the
+  // The lane shift trees start from this register rather than from the
   // issue bus. Per-lane copies would be merged again by synthesis.
   logic [FIELD_REACH-1:0] fields_q;
 

@@ -122,14 +122,18 @@ module bugle_fp_add #(parameter int STAGES = 3) (
   end
 
   // ALIGN
+  // The addend is copied to a plain vector because Icarus cannot index a
+  // structure member with a loop variable.
+  logic [23:0] addend;
   logic [26:0] shifted;
   logic [23:0] lost;
 
-  assign shifted = {order_q.addend, 3'b000} >> order_q.shift;
+  assign addend = order_q.addend;
+  assign shifted = {addend, 3'b000} >> order_q.shift;
 
   always_comb begin
     for (int position = 0; position < 24; position++) begin
-      lost[position] = order_q.addend[position] & (order_q.shift > 8'(position + 3));
+      lost[position] = addend[position] & (order_q.shift > 8'(position + 3));
     end
   end
 

@@ -85,8 +85,12 @@ module bugle_fp_mul (
   logic zero_1_q;
   logic signed [9:0] exponent_1_q;  // biased, unbounded
 
+  // The rows are copied one by one because Icarus cannot assign a whole
+  // unpacked array.
   always_ff @(posedge clk) begin
-    partial_q <= level5;
+    for (int row = 0; row < 4; row++) begin
+      partial_q[row] <= level5[row];
+    end
     sign_1_q <= in_a[31] ^ in_b[31];
     nan_1_q <= a_nan | b_nan | (a_top & b_zero) | (a_zero & b_top);
     inf_1_q <= a_top | b_top;

@@ -147,7 +147,12 @@ module bugle_gather
   assign operand_token.end_of_row = end_of_row_out;
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (rst) !(window_read && write_window));
-  assert property (@(posedge clk) disable iff (rst) !(dictionary_read && write_dictionary));
+  // Immediate assertions on the clock edge, because Icarus has no concurrent ones.
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(window_read && write_window));
+      assert (!(dictionary_read && write_dictionary));
+    end
+  end
 
 endmodule

@@ -115,6 +115,11 @@ module bugle_index_decoder
 
   assign extra_row_ends = row_ends & (row_ends - 1'b1);
 
-  assert property (@(posedge clk) disable iff (rst) extra_row_ends == '0);
+  // An immediate assertion on the clock edge, because Icarus has no concurrent ones.
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (extra_row_ends == '0);
+    end
+  end
 
 endmodule

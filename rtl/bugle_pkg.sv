@@ -2,7 +2,7 @@
 package bugle_pkg;
 
   // SIZING
-  localparam int LANES = 4;
+  localparam int LANES = 3;
   localparam int GROUP_BYTES = 24;
   localparam int BEAT_BYTES = 32;
   localparam int RESULT_FIFO_DEPTH = 40;

@@ -107,6 +107,11 @@ module bugle_result_fifo (
   end
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) !(write_valid && fifo_full));
+  // An immediate assertion on the clock edge, because Icarus has no concurrent ones.
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(write_valid && fifo_full));
+    end
+  end
 
 endmodule

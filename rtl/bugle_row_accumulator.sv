@@ -313,10 +313,15 @@ module bugle_row_accumulator (
   assign result_data = {result_row[RESULT_STAGES-1], final_sum};
 
   // ASSERTIONS
-  assert property (@(posedge clk) disable iff (rst) !(in_token.valid && !in_token.close && !head_present));
-  assert property (@(posedge clk) disable iff (rst) !(advance && loop_final && !(|loop_hit)));
-  assert property (@(posedge clk) disable iff (rst) !(advance && buffer_final && !(|buffer_hit)));
-  assert property (@(posedge clk) disable iff (rst) (loop_hit & buffer_hit) == '0);
-  assert property (@(posedge clk) disable iff (rst) final_present == result_valid);
+  // Immediate assertions on the clock edge, because Icarus has no concurrent ones.
+  always @(posedge clk) begin
+    if (!rst) begin
+      assert (!(in_token.valid && !in_token.close && !head_present));
+      assert (!(advance && loop_final && !(|loop_hit)));
+      assert (!(advance && buffer_final && !(|buffer_hit)));
+      assert ((loop_hit & buffer_hit) == '0);
+      assert (final_present == result_valid);
+    end
+  end
 
 endmodule

@@ -246,17 +246,29 @@ module bugle_spmv
   // TOKEN ALIGNMENT
   // The multiplier carries only its own present bit, so the token control waits here for
   // the products. The tree reads presence from the token, which leaves out_present unused.
+  // The valid bit has its own delay line because Icarus cannot write a member of an
+  // array element that a loop variable selects.
   localparam int MUL_STAGES = 3;
 
   token_t [MUL_STAGES-1:0] product_token_q;
+  logic [MUL_STAGES-1:0] product_valid_q;
+  token_t product_token;
 
   always_ff @(posedge clk) begin
     product_token_q <= {product_token_q[MUL_STAGES-2:0], operand_token[0]};
+  end
+
+  always_ff @(posedge clk) begin
     if (core_rst) begin
-      for (int stage = 0; stage < MUL_STAGES; stage++) begin
-        product_token_q[stage].valid <= 1'b0;
-      end
+      product_valid_q <= '0;
+    end else begin
+      product_valid_q <= {product_valid_q[MUL_STAGES-2:0], operand_token[0].valid};
     end
+  end
+
+  always_comb begin
+    product_token = product_token_q[MUL_STAGES-1];
+    product_token.valid = product_valid_q[MUL_STAGES-1];
   end
 
   // REDUCE TREE
@@ -270,7 +282,7 @@ module bugle_spmv
   bugle_reduce_tree u_tree (
     .clk(clk),
     .rst(core_rst),
-    .in_token(product_token_q[MUL_STAGES-1]),
+    .in_token(product_token),
     .in_product(product),
     .out_token(sum_token),
     .head_sum(head_sum),

@@ -519,6 +519,7 @@ module bugle_stream_aligner
   logic [3:0] check_flags;
   logic check_nonzero;
   logic check_row_skip;
+  logic check_count_format;      // 1 to 4, sized by the length check even above LANES
   logic check_count_ok;
   logic [3:0] check_present;
   logic [3:0] check_last;
@@ -541,7 +542,8 @@ module bugle_stream_aligner
   assign check_flags = group_bytes[1][7:4];
   assign check_nonzero = check_kind == 2'd0;
   assign check_row_skip = check_kind == 2'd1;
-  assign check_count_ok = (check_count != 3'd0) & (check_count <= 3'(LANES));
+  assign check_count_format = (check_count != 3'd0) & (check_count <= 3'd4);
+  assign check_count_ok = check_count_format & (check_count <= 3'(LANES));
 
   assign check_widths = params_shift_q.delta_widths;
 
@@ -619,7 +621,7 @@ module bugle_stream_aligner
     group_length_error_q <= shift_length_error_q | check_range_error;
     group_kind_error_q <= check_first_error | check_count_error;
     group_row_end_error_q <= check_row_end_error;
-    group_size_check_q <= check_nonzero & !check_short & check_count_ok;
+    group_size_check_q <= check_nonzero & !check_short & check_count_format;
     group_expected_q <= check_expected;
     group_nonzero_q <= check_nonzero;
     group_row_skip_q <= check_row_skip;

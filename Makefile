@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci synth outline floorplan place early check-floorplan check-bit-slice paths picture clean-flow
+.PHONY: ci signoff views clock-figures synth outline floorplan place cts route finish early check-floorplan check-bit-slice paths picture clean-flow
 
 synth:
 	$(ORFS) synth
@@ -31,20 +31,71 @@ floorplan:
 place:
 	$(ORFS) place
 
+cts: place
+	$(ORFS) cts
+
+# Routing runs on eight threads, the rest of the flow on four. Each stage keeps
+# its count, so that a run repeats exactly.
+route: cts
+	$(ORFS) route NUM_CORES=8
+
+finish: route
+	$(ORFS) finish
+
+# HAND-OFF VIEWS
+# Each corner's timing view is written in a session of its own, since with both
+# corners loaded the fast view takes slow clock-to-output delays.
+HANDOFF = $(CURDIR)/build/handoff
+
+views: finish
+	$(ORFS) do-generate_abstract CORNERS=slow
+	$(ORFS) do-generate_abstract CORNERS=fast
+	mkdir -p $(HANDOFF)
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
+		$(RESULTS)/bugle_spmv.lef $(RESULTS)/bugle_spmv_slow.lib $(RESULTS)/bugle_spmv_fast.lib $(HANDOFF)/
+
 early: place
 	signoff run signoff/bugle_spmv.toml --early $(RESULTS)/3_place.odb --out build/flow/early
 
+# The checks read the placed database unless CHECK_ODB names a later one.
+CHECK_ODB ?= 3_place.odb
+CHECK_SPEF ?=
+
 check-floorplan:
-	$(ORFS) run RUN_SCRIPT="$(CURDIR)/checks/floorplan_check.py" ODB_FILE=$(RESULTS)/3_place.odb \
+	$(ORFS) run RUN_SCRIPT="$(CURDIR)/checks/floorplan_check.py" ODB_FILE=$(RESULTS)/$(CHECK_ODB) \
 		RUN_LOG_NAME_STEM=3_7_floorplan_check
 
 check-bit-slice:
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bit_slice_check.tcl ODB_FILE=$(RESULTS)/3_place.odb \
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bit_slice_check.tcl ODB_FILE=$(RESULTS)/$(CHECK_ODB) \
 		RUN_LOG_NAME_STEM=3_8_bit_slice_check
 
 paths:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl ODB_FILE=$(RESULTS)/3_place.odb \
 		RUN_LOG_NAME_STEM=3_9_path_classes
+
+# SIMULATION CHECKS
+# SCAN_ODB names a database of the flow's results (6_final.odb once routed), or
+# any other by its absolute path.
+.PHONY: scan-sim four-state
+
+CHECKS_DIR = $(CURDIR)/build/checks
+SCAN_ODB = 3_place.odb
+SCAN_ODB_FILE = $(if $(filter /%,$(SCAN_ODB)),$(SCAN_ODB),$(RESULTS)/$(SCAN_ODB))
+SCAN_SIM_DIR = $(CHECKS_DIR)/scan_sim
+SCAN_SIMULATOR = icarus
+FOUR_STATE_DIR = $(CHECKS_DIR)/four_state
+FOUR_STATE_ROOT = $(CURDIR)
+
+scan-sim:
+	@test -f $(SCAN_ODB_FILE) || { echo "FAIL no database at $(SCAN_ODB_FILE)"; exit 1; }
+	mkdir -p $(SCAN_SIM_DIR)
+	rm -f $(SCAN_SIM_DIR)/netlist.v
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/checks/scan_netlist.tcl ODB_FILE=$(SCAN_ODB_FILE) \
+		SCAN_NETLIST=$(SCAN_SIM_DIR)/netlist.v LOG_DIR=$(SCAN_SIM_DIR) RUN_LOG_NAME_STEM=scan_netlist
+	python3 checks/scan_sim.py $(SCAN_SIM_DIR)/netlist.v --out $(SCAN_SIM_DIR) --simulator $(SCAN_SIMULATOR)
+
+four-state:
+	python3 checks/four_state.py --root $(FOUR_STATE_ROOT) --out $(FOUR_STATE_DIR)
 
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 PICTURE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -60,6 +111,28 @@ clean-flow:
 		$(WORK_HOME)/objects/asap7/bugle_spmv/$(FLOW_VARIANT) \
 		$(WORK_HOME)/reports/asap7/bugle_spmv/$(FLOW_VARIANT)
 
+clock-figures:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/checks/clock_figures.tcl CORNERS=slow \
+		ODB_FILE=$(RESULTS)/$(CHECK_ODB) SPEF_FILE=$(CHECK_SPEF) RUN_LOG_NAME_STEM=6_8_clock_figures_slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/checks/clock_figures.tcl CORNERS=fast \
+		ODB_FILE=$(RESULTS)/$(CHECK_ODB) SPEF_FILE=$(CHECK_SPEF) RUN_LOG_NAME_STEM=6_8_clock_figures_fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/checks/clock_figures.tcl CORNERS=typical \
+		ODB_FILE=$(RESULTS)/$(CHECK_ODB) SPEF_FILE=$(CHECK_SPEF) RUN_LOG_NAME_STEM=6_8_clock_figures_typical
+
+# SIGN-OFF
+# The whole flow to GDS and the views, the sign-off command in every mode, then
+# the project's own checks on the routed database. Every step runs, and the
+# target fails if any of them failed.
+signoff: views
+	status=0; \
+	signoff run signoff/bugle_spmv.toml --out build/signoff/full -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) check-floorplan CHECK_ODB=6_final.odb || status=1; \
+	$(MAKE) check-bit-slice CHECK_ODB=6_final.odb || status=1; \
+	$(MAKE) clock-figures CHECK_ODB=6_final.odb CHECK_SPEF=$(RESULTS)/6_final.spef || status=1; \
+	$(MAKE) scan-sim SCAN_ODB=6_final.odb || status=1; \
+	$(MAKE) four-state || status=1; \
+	exit $$status
+
 # CI
 # The function checks, then the flow to global placement and the checks that
 # hold the placed database to its constraints and floorplan.
@@ -68,6 +141,7 @@ SIGNOFF_CORES = 8
 ci:
 	python3 -m pytest -q model/test_model.py
 	python3 model/make_cases.py --check
+	$(MAKE) four-state
 	signoff run signoff/bugle_spmv.toml --only lock,design,bench,mutants,coverage \
 		--out build/signoff/function -j $(SIGNOFF_CORES)
 	$(MAKE) early

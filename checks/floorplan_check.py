@@ -25,6 +25,17 @@ EAST_UNITS = re.compile(r"^(u_lane\[\d\]\.u_mul|u_tree|u_accumulator|u_result)/"
 ALIGNER_UNITS = re.compile(r"^u_aligner/")
 EXTRACTOR_UNITS = re.compile(r"^u_extractor/")
 
+
+def rtl_lanes():
+    with open(os.path.join(PROJECT, "rtl", "bugle_pkg.sv")) as source:
+        found = re.findall(r"^\s*localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", source.read(), re.M)
+    if len(found) != 1:
+        sys.exit("floorplan check: LANES not found in rtl/bugle_pkg.sv")
+    return int(found[0])
+
+
+LANES = rtl_lanes()
+
 failures = []
 open_items = []
 
@@ -147,8 +158,8 @@ def check_macros(block, lanes):
         print(f"lane {lane}: dictionary {pair['dict'].getOrient()} at x {microns(block, dictionary.xMin()):.3f}, "
               f"x window {pair['xwin'].getOrient()} at x {microns(block, window.xMin()):.3f}, "
               f"channel {channel:.2f} um, {'north' if lane < 2 else 'south'} row")
-    if sorted(lanes) != [0, 1, 2, 3]:
-        fail(f"lanes found: {sorted(lanes)}")
+    if sorted(lanes) != list(range(LANES)):
+        fail(f"lanes found: {sorted(lanes)}, for {LANES} lanes in the RTL")
 
 
 # KEEP-OUTS
@@ -162,6 +173,8 @@ def check_keepouts(block, lanes):
     band = (lanes[2]["xwin"].getBBox().yMax() + halo, lanes[0]["xwin"].getBBox().yMin() - halo)
     strip_east = core.xMin() + round(ALIGNER_WIDTH * scale)
     mouth_east = strip_east + round(BAND_MOUTH * scale)
+    # A south row with fewer lanes than the north row leaves its west end to the aligner.
+    south_west = min(pair["dict"].getBBox().xMin() for lane, pair in lanes.items() if lane >= 2) - halo
     in_halo = 0
     west_of_rows = 0
     outside_west = 0
@@ -180,9 +193,10 @@ def check_keepouts(block, lanes):
         in_strip = box.xMax() <= strip_east + tolerance
         in_mouth = (box.xMax() <= mouth_east + tolerance and box.yMin() >= band[0] - tolerance
                     and box.yMax() <= band[1] + tolerance)
-        if ALIGNER_UNITS.match(name) and not in_strip:
+        in_corner = box.xMax() <= south_west + tolerance and box.yMax() <= band[0] + tolerance
+        if ALIGNER_UNITS.match(name) and not (in_strip or in_corner):
             outside_west += 1
-        if EXTRACTOR_UNITS.match(name) and not (in_strip or in_mouth):
+        if EXTRACTOR_UNITS.match(name) and not (in_strip or in_mouth or in_corner):
             outside_west += 1
     if in_halo:
         fail(f"{in_halo} cells inside the {HALO} um macro halo")
@@ -194,7 +208,8 @@ def check_keepouts(block, lanes):
              "floorplan_west_units")
     print(f"keep-outs: {in_halo} cells in halos, {west_of_rows} east units west of x {microns(block, row_east):.2f}, "
           f"{outside_west} west units outside x {microns(block, strip_east):.2f} "
-          f"(extractor to {microns(block, mouth_east):.2f} in the band)")
+          f"(extractor to {microns(block, mouth_east):.2f} in the band, both to {microns(block, south_west):.2f} "
+          f"south of the band)")
 
 
 # PINS

@@ -3,7 +3,9 @@ Bugle-SPMV integration notes
 
 The accelerator places 64 copies of ``bugle_spmv``, one per HBM3
 pseudo-channel. Each copy is a flat ASAP7 macro with its own clock and reset
-pins and a place on the configuration ring.
+pins and a place on the configuration ring. This build has three lanes, so
+each copy takes 3 G nonzeros/s at 1.0 GHz, and a matrix source must pack at
+most three nonzeros into a group.
 
 Placement at the top
 --------------------
@@ -11,8 +13,8 @@ Placement at the top
 - The matrix stream enters on the west edge, in bit order from south to north
   (``mat_tdata[0]`` southmost), so the memory fabric's ejection port should sit
   west of the macro.
-- The x and dictionary load stream enters on the north edge between the first
-  two SRAM columns, and results leave on the east edge.
+- The x and dictionary load stream enters on the north edge between the two
+  lanes of the north SRAM row, and results leave on the east edge.
 - The ring, scan, clocks and resets are on the south edge, so copies can be
   chained along a row with short ring wires.
 - Signals use M2 to M7. M8 and M9 carry only power, and the M9 straps are the

@@ -3,8 +3,8 @@ Bugle-SPMV specification
 
 Bugle-SPMV is one sparse matrix-vector multiply engine of a sparse-solver
 accelerator. It reads a compressed matrix stream, unpacks one group of up to
-four nonzeros per cycle, multiplies each nonzero by its element of the x
-vector in one of four lanes, sums every row in a fixed order and returns one
+three nonzeros per cycle, multiplies each nonzero by its element of the x
+vector in one of three lanes, sums every row in a fixed order and returns one
 (row index, FP32 sum) result per row. It is hardened as one flat ASAP7 macro,
 ``bugle_spmv``, that closes at 1.0 GHz at the slow corner (SS, 0.63 V,
 100 C).
@@ -27,11 +27,11 @@ the index of the block's first row, and can ask for a new dictionary and a new
 x window before the block runs. Those are loaded from the 64-bit load stream
 (``xld_``), 256 beats each, and written to every lane's copy at once.
 
-The rest of the block is a sequence of groups. A nonzero group holds 1 to 4
-nonzeros, each a column delta and a value, and at most one end-of-row flag. A
-row-skip group advances the row index over empty rows. The engine takes one
-group a cycle, so it sustains 4 nonzeros a cycle, or 4 G nonzeros/s at
-1.0 GHz.
+The rest of the block is a sequence of groups. A nonzero group holds 1 to
+``LANES`` nonzeros, each a column delta and a value, and at most one
+end-of-row flag. A row-skip group advances the row index over empty rows. The
+engine takes one group a cycle, so it sustains 3 nonzeros a cycle, or 3 G
+nonzeros/s at 1.0 GHz.
 
 Each row's sum leaves on the 64-bit result stream (``res_``) in row order.
 Empty rows give no result.
@@ -39,9 +39,14 @@ Empty rows give no result.
 A configuration ring on its own 100 MHz clock (``ring_clk``) carries an enable,
 an error clear, the sticky error bits and three counters.
 
-``LANES`` is 4 in this build. The architecture allows 3 to 5, and the order of
-additions is given for each, but the group format below carries at most four
-nonzeros.
+``LANES`` is 3 in this build. The architecture allows 3 to 5 and plans 4, with
+the choice made from the first placement after scan insertion and repair. At
+four lanes that placement had 66,867 cells (run r04), and three lanes take out
+one multiplier, one tree adder and a lane's decoders, gather and memories, so
+the three-lane synthesis has 59,987 cells against 69,640. Three lanes
+therefore come nearest the estimate of 50,000 placed cells. The order of
+additions is given for 3, 4 and 5 lanes. The group format can describe up to
+four nonzeros, and a group with more than ``LANES`` is a kind error.
 
 Stream format
 -------------
@@ -114,8 +119,10 @@ zeros to a whole byte, so
 
     L = 3 + ceil((w0 + ... + w(n-1) + n V) / 8).
 
-The largest group (four 9-bit deltas and four 32-bit values) is 24 bytes, so a
-group always fits a beat and one beat a cycle sustains one group a cycle. A
+The largest group that the format can describe (four 9-bit deltas and four
+32-bit values) is 24 bytes, and at three lanes the largest is 19 bytes. A
+group therefore always fits a beat, and one beat a cycle sustains one group a
+cycle. A
 row-skip group is 3 bytes long and adds its count to the row index.
 
 Values
@@ -358,6 +365,13 @@ A ring reset alone returns the ring register and the configuration register to
 their reset values, and the core sees those values within a few ring cycles.
 The core keeps running, and the snapshot handshake restarts.
 
+The core's side of that handshake (its acknowledge register and the
+synchroniser of the ring's request) is outside the core reset. A core reset
+that cleared it could start a copy on the same ring edge that loads the next
+word, so the register is left to run, and it works from either power-up
+value. A four-state simulation therefore sees it unknown until it is given a
+value.
+
 Modes
 -----
 
@@ -365,8 +379,23 @@ Modes
 ``scan_en`` high and runs both clocks at 100 MHz. The flip-flops of each clock
 domain form their own scan chains, so no lockup latch is needed. ``scan_out``
 is gated by ``scan_en`` and is constant in ``func``. Clock gates are ICG cells
-whose test enable is ``scan_en``. The two reset synchronisers are the only
-flip-flops off the chains.
+whose test enable is ``scan_en``. The two reset synchronisers
+(``u_core_reset`` and ``u_ring_reset``) are the only flip-flops off the
+chains, five in each:
+
+================================  ===================================================
+flip-flops                        reason
+================================  ===================================================
+``stage_q[1:0]``                  cleared by the asynchronous reset pin, and ASAP7 has
+                                  no scan flip-flop with an asynchronous reset
+``request_q``, ``port_q``,        the port and logic reset sequence, which must follow
+``logic_q``                       the pin alone, so that no scan pattern asserts or
+                                  holds a reset in capture
+================================  ===================================================
+
+Each chain is stitched by location inside its clock domain, seven balanced
+chains of 1,400 or 1,401 flip-flops on ``clk`` and one of 223 on
+``ring_clk``.
 
 Sizes and margins
 -----------------
@@ -382,8 +411,9 @@ accumulator takes at least 11 cycles (four loop advances, a merge register and
 two 3-stage merge adders), so the FIFO is written at E27 and its output
 register loads at E28. A result taken on that edge returns its credit through
 one register at E29 and the counter sees it at E30. The round trip is
-therefore 32 cycles, and the FIFO's 40 entries leave 8 to spare. A fifth lane
-adds a third tree level of 3 stages and still fits.
+therefore 32 cycles, and the FIFO's 40 entries leave 8 to spare. The
+three-lane tree keeps the same 7 stages, with *p2* delayed beside the first
+adder. A fifth lane would add a third tree level of 3 stages and still fit.
 
 A row that is still open when the matrix source pauses holds up to four
 finished rows in the accumulator's loop, and each keeps its credit. With 40
@@ -392,9 +422,10 @@ credits at least 36 remain for the FIFO, so the stall is never a deadlock.
 Outline
 ~~~~~~~
 
-The first synthesis gave 10,250 um2 of standard cells after the scan swap and
-4,213 um2 of SRAM macros. At 54% utilization and 1.6:1 the core is 207.36 x
-129.60 um (480 rows of 0.27 um) and the die 211.68 x 133.92 um.
+The first synthesis at three lanes gave 8,621 um2 of standard cells after the
+scan swap and 3,160 um2 for the six SRAM macros. At 54% utilization and 1.6:1
+the core is 186.624 x 116.640 um (432 rows of 0.27 um) and the die 190.944 x
+120.960 um, with a 2.16 um margin on every side.
 
 Scan ports
 ~~~~~~~~~~
@@ -403,3 +434,61 @@ Scan shift runs at 100 MHz. ``scan_in`` and ``scan_out`` take 40% of the shift
 period (4 ns) in and out against the mean clock arrival of their chain's
 clock, which leaves the chain's first and last flip-flop a full 2 ns for the
 pin's wire and buffers.
+
+Floorplan
+---------
+
+Data flows from west to east. We place the units in that order:
+
+- The aligner and the field extractor take the west strip of about 30 um.
+  The window, shifter-stage and aligned-group registers stand in bit-ordered
+  columns there, one register a row, in the order of the ``mat_tdata`` pins.
+- The SRAMs stand in two rows flush with the north and south core edges.
+  Lanes 0 and 1 are in the north row, from west to east. Lane 2 is in the
+  south row, at its east end, so that its outlet is next to the multipliers
+  and the south-west corner is left to the aligner. Every SRAM pin is on the
+  macro's west edge, so each dictionary is mirrored (MY) to face its x window
+  across a 10 um channel that holds the lane's address and read-data
+  registers. The rows are about 75 um wide and start 30 um from the west core
+  edge.
+- The band of about 32 um between the rows holds the decoders and the gather
+  logic.
+- The multipliers, the tree's operand columns, the tree, the accumulator and
+  the result FIFO fill the eastern region of about 75 um. The operand
+  register columns stand 12 um east of the macro rows, lanes of the north row
+  above the middle of the core and lane 2 below it.
+
+================  ======  ============================================
+pins              edge    placement
+================  ======  ============================================
+``mat_``          west    bit order from south to north, centred
+``xld_``          north   between lanes 0 and 1
+``res_``          east    centred
+``ring_``         south   east of the macro rows, with ``scan_*[7]``
+``clk``, resets   south   ``clk``, ``rst_n`` and ``scan_en`` below the gap
+                          between lanes 0 and 1
+``scan_*[6:0]``   south   at the middle of each chain's seventh of the core
+================  ======  ============================================
+
+Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
+straps at a 5.4 um pitch, M5 straps over each SRAM that pick up its M4
+supply bars, and M8 and M9 straps at a 10.8 um pitch that carry only power.
+The M9 straps are the block's supply pins. LVT is the base flavour, and SLVT
+is allowed where timing needs it, on at most 25% of cells.
+
+Clocking
+--------
+
+``clk`` and ``ring_clk`` each have their own tree of BUFx12 buffers, sized
+against M5 wire. The SRAM clock pins are taken off the clock net before the
+tree is built and each is joined to the leaf net of the nearest ungated
+register of its lane's channel afterwards, because the tree builder would
+otherwise give the macros a tree of their own, clocked well ahead of the
+registers that feed them. Clock gates are ICG cells, one for each result FIFO
+entry, and the tree builder balances their branches with the rest.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+constraints are read again once the tree is built and before any timing
+repair. The port registers of each clock must arrive within 5% of the period
+or 30 ps of that mean, and the clock slew at every register must be at most
+60 ps at the typical corner.

@@ -155,15 +155,15 @@ bugle::place_column shift_q.1 $shift 256 [expr {$shift_width - 256}] $beat_row [
 bugle::place_column group_q $group 0 192 $beat_row [expr {$core_x0 + 24.0}]
 
 # TREE OPERAND COLUMNS
-# The products of lanes 0 and 1 come from the north row and those of lanes 2 and 3
-# from the south row, so each lane's column stands in its own half of the band,
-# east of the macro rows. Lanes 0 and 2 share the western column.
+# Each lane's product comes from its own macro row, so its column stands in that
+# row's half of the band, east of the macro rows, in the row's lane order.
 set operand [bugle::find_bus u_tree/operand_q]
 utl::info FLW 924 "Found [dict size $operand] operand_q registers."
+set lanes [expr {[dict size $operand] / 32}]
 set band_middle [expr {($core_y0 + $core_y1) / 2}]
 set band_row [expr {int(round(($band_middle - $core_y0) / $row_height))}]
 set tree_x [expr {[lindex [bugle::lane_x 1] 2] + 12.0}]
-for {set lane 0} {$lane < 4} {incr lane} {
+for {set lane 0} {$lane < $lanes} {incr lane} {
   set words {}
   dict for {key inst} $operand {
     if {[llength $key] == 2} {
@@ -176,10 +176,11 @@ for {set lane 0} {$lane < 4} {incr lane} {
       dict set words $bit $inst
     }
   }
-  if {$lane < 2} {
+  lassign [bugle::lane_slot $lane $lanes] row column
+  if {$row eq "north"} {
     set first_row [expr {$band_row + 1}]
   } else {
     set first_row [expr {$band_row - 33}]
   }
-  bugle::place_column operand_q.$lane $words 0 32 $first_row [expr {$tree_x + 2.5 * ($lane % 2)}]
+  bugle::place_column operand_q.$lane $words 0 32 $first_row [expr {$tree_x + 2.5 * $column}]
 }

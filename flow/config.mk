@@ -25,6 +25,8 @@ export CORNER = WC
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner is read only by the project's clock figures.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 export NUM_CORES = 4
 
@@ -33,6 +35,11 @@ export NUM_CORES = 4
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+# Constants that a parent ties into a unit are pushed across its boundary, so the
+# unit keeps no constant logic, such as a tied inverter with a hundred loads.
+export SYNTH_OPT_HIER = 1
+
 export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # The stock FAx1 and HAxp5 adder map gives slow carry chains on ASAP7, so Yosys
@@ -43,11 +50,11 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # FLOORPLAN
-# The outline is fixed from the first synthesis by flow/outline.tcl: 10,110 um2 of
-# cells after the scan swap and 4,213 um2 of macros fill 53.3% of a 207.36 x 129.60
-# um core, 480 rows high and 1.6 times as wide as tall.
-export CORE_AREA = 2.160 2.160 209.520 131.760
-export DIE_AREA = 0 0 211.680 133.920
+# The outline is fixed from the first synthesis by flow/outline.tcl: 8,621 um2 of
+# cells after the scan swap and 3,160 um2 of macros fill 54.1% of a 186.624 x
+# 116.640 um core, 432 rows high and 1.6 times as wide as tall.
+export CORE_AREA = 2.160 2.160 188.784 118.800
+export DIE_AREA = 0 0 190.944 120.960
 
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
@@ -55,6 +62,7 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/band_blockage.tcl
 
 # Signals stay on M2 to M7. M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
@@ -63,9 +71,26 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bit_slice.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/band_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 5
+
+# CLOCK TREE
+# Timing repair waits for the constraints to be read again after the tree, since
+# the port budgets follow the mean arrival at the port registers.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_post.tcl
+export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# ROUTING
+export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
+
+# The stock metrics report after each stage times every path again, single
+# threaded, for figures that the hooks already print.
+export SKIP_REPORT_METRICS = 1

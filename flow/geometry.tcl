@@ -42,6 +42,16 @@ namespace eval bugle {
   }
 
   # LANES
+  # Lanes 0 and 1 take the north row from west to east. The south row holds the
+  # rest, packed to its east end, so that each lane's outlet stays next to the
+  # multipliers and a short south row leaves its west end to the aligner.
+  proc lane_slot {lane lanes} {
+    if {$lane < 2} {
+      return [list north $lane]
+    }
+    return [list south [expr {$lane - $lanes + 2}]]
+  }
+
   # West edges of a row's lanes: the dictionary, then the channel, then the x window.
   proc lane_x {column} {
     variable aligner_width

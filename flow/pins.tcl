@@ -62,7 +62,7 @@ set result_first [expr {$core_middle - 0.5 * ([llength $result_pins] - 1) * $res
 place_on_edge $result_pins east $result_first $result_pitch
 
 # CLOCKS, RESETS AND SCAN, SOUTH
-# The core clock and scan_en enter through the gap between lanes 2 and 3, near the
+# The core clock and scan_en enter below the gap between lanes 0 and 1, near the
 # middle of the registers they reach.
 set south_pitch 0.576
 set middle_gap [expr {($gap_west + $gap_east) / 2}]

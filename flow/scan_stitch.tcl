@@ -113,16 +113,28 @@ foreach order $chains {
 set chains $checked
 
 # STITCH
+# The flow buffered the ports before the chains existed, so each scan_in gets its
+# input buffer here, next to its pin. Hold repair can then lengthen the path to a
+# first flop whose clock arrives after the ports' mean.
+set core [$block getCoreArea]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_L]
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 for {set chain 0} {$chain < 8} {incr chain} {
   set order [lindex $chains $chain]
 
   set in_port [$block findBTerm "scan_in\[$chain\]"]
-  set previous [$in_port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-    $in_port connect $previous
+  set port_net [$in_port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+    $in_port connect $port_net
   }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $previous
+  set pin_box [[lindex [$in_port getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [$core yMin]
+  $buffer setPlacementStatus PLACED
 
   foreach flop $order {
     set scan_input [$flop findITerm SI]
@@ -153,7 +165,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
   [$gate findITerm B] connect $previous
   [$gate findITerm Y] connect $out_net
   set pin_box [[lindex [$out_port getBPins] 0] getBBox]
-  set core [$block getCoreArea]
   $gate setLocation [$pin_box xMin] [$core yMin]
   $gate setPlacementStatus PLACED
 

@@ -1,0 +1,2 @@
+read_db $::env(ODB_FILE)
+write_verilog $::env(SCAN_NETLIST)

@@ -62,7 +62,6 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
-export POST_TAPCELL_TCL = $(FLOW_DIR)/band_blockage.tcl
 
 # Signals stay on M2 to M7. M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2
@@ -71,7 +70,6 @@ export MAX_ROUTING_LAYER = M7
 # PLACEMENT
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/bit_slice.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/band_release.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

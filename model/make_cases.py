@@ -496,6 +496,17 @@ def case_errors(lanes):
         parts.append(block)
         follow()
 
+    # The same crowded count with its length one byte short. The length of a group of
+    # 1 to 4 nonzeros is checked whatever LANES is, so the length bit is set beside the
+    # kind bit. At four lanes and up the count fits, and the length bit stands alone.
+    block = long_rows()
+    groups = groups_of(block, lanes)
+    index = _mid_row_group(groups)
+    crafted = nonzero_group_bytes([(k + 2, k + 9, False) for k in range(min(crowded, GROUP_NONZEROS))], block)
+    block.groups = groups[:index] + [_set_length(crafted, len(crafted) - 1)] + groups[index:]
+    parts.append(block)
+    follow()
+
     # SIGNATURE
     patches = [{0: 0xB4}, {1: 0x08}, {3: 9}, {4: 24}, {5: 0xA4}, {6: 0x9A}, {7: 1}, {3: 0x13}, {4: 0x45},
                {0: 0xB5 ^ 0x80}]

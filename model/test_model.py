@@ -491,6 +491,20 @@ def test_group_beyond_lane_count_is_kind_error():
         assert engine.results == results
 
 
+def test_group_beyond_lane_count_with_short_length():
+    block = Block(rows=[[(0, 0), (0, 0), (0, 0), (0, 0)]])
+    group = build_groups(block)[0]
+    block.groups = [bytes([group[0] - 1]) + group[1:]]
+    for lanes, errors in ((3, ERROR_KIND | ERROR_LENGTH), (4, ERROR_LENGTH)):
+        engine = Engine(lanes)
+        feed(engine, Block(dictionary=dictionary_of([ONE]), window=window_of([ONE])))
+        feed(engine, block)
+        assert engine.errors == errors
+        assert engine.results == [] and engine.nonzeros == 0
+        feed(engine, Block(rows=[[(0, 0), (0, 0)]], first_row=5))
+        assert engine.results == [(5, TWO)]
+
+
 def test_kind_and_row_end_errors():
     for bad, expected in ((bytes([0x83, 0, 0]), ERROR_KIND), (skip_group_bytes(1), ERROR_KIND),
                           (bytes([0x03, 0, 0]), ERROR_KIND)):

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci signoff views clock-figures synth outline floorplan place cts route finish early check-floorplan check-bit-slice paths picture clean-flow
+.PHONY: ci signoff views clock-figures routed-picture synth outline floorplan place cts route finish early check-floorplan check-bit-slice paths picture clean-flow
 
 synth:
 	$(ORFS) synth
@@ -104,6 +104,10 @@ PICTURE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1
 picture:
 	$(ORFS) 3_place.odb.def
 	$(PYTHON_EXE) flow/layout_image.py $(RESULTS)/3_place.odb.def $(WORK_HOME)/bugle_spmv_place.png $(PICTURE_LEFS)
+
+routed-picture:
+	$(PYTHON_EXE) flow/routed_image.py $(RESULTS)/6_final.gds $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		$(WORK_HOME)/bugle_spmv_routed.png
 
 clean-flow:
 	rm -rf $(WORK_HOME)/results/asap7/bugle_spmv/$(FLOW_VARIANT) \

@@ -92,3 +92,6 @@ export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 # The stock metrics report after each stage times every path again, single
 # threaded, for figures that the hooks already print.
 export SKIP_REPORT_METRICS = 1
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl

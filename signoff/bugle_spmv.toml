@@ -1,10 +1,16 @@
 include = "signoff/bugle_spmv.limits.toml"
 design = "design.json"
 
+# The flow variant and stage to judge, so that an earlier database can be read
+# with -D while the routed one is being made.
+[vars]
+variant = "base"
+stage = "6_final"
+
 [files]
-synth = "build/flow/results/asap7/bugle_spmv/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/bugle_spmv/base/6_final.odb"
-gds = "build/flow/results/asap7/bugle_spmv/base/6_final.gds"
+synth = "build/flow/results/asap7/bugle_spmv/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/bugle_spmv/$variant/$stage.odb"
+gds = "build/flow/results/asap7/bugle_spmv/$variant/6_final.gds"
 
 # MACROS
 [[macro]]
@@ -47,10 +53,16 @@ reason = "asynchronous reset pins, each clearing only the two-flop synchroniser 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request_q", "u_ring.acknowledge_q"]
-gated_by = ["u_ring_reset.logic_q"]
+gated_by = ["u_ring_reset.logic_rst"]
 reason = "handshake levels of the ring, each taken into the other clock through bugle_sync_bit"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.config_word_q", "u_ring.snapshot_q"]
 reason = "words held for a whole handshake round and loaded only when the synchronised level from their own clock says so"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["res_tlast"]
+reason = "every result is one whole transfer, so res_tlast is tied to 1 on every beat and marks no block end"

@@ -85,7 +85,8 @@ README.
        124 to 145% utilization.
      - Multipliers east of the macro rows, only decoders and gather logic in
        the band.
-     - First placement: layout picture and utilization by region
+     - First placement: layout picture and utilization by region (r01, r06),
+       and the floorplan check's region counts, still open
    * - R10
      - minor
      - A reload that waits for the last old read stalls about 268 cycles.
@@ -96,7 +97,8 @@ README.
      - The size table counted synthesised cells only, so ``LANES`` would be
        judged on the wrong figure.
      - ``LANES`` is judged from the first placement after scan and repair.
-     - First placement: placed cell count in runs/
+     - Placements r04 (four lanes, 66,867 cells) and r06 (three lanes,
+       57,575 cells), which set ``LANES`` to 3
    * - S1
      - major
      - Issue resumed about six cycles before the last write. A load source

@@ -427,6 +427,9 @@ scan swap and 3,160 um2 for the six SRAM macros. At 54% utilization and 1.6:1
 the core is 186.624 x 116.640 um (432 rows of 0.27 um) and the die 190.944 x
 120.960 um, with a 2.16 um margin on every side.
 
+The RTL is frozen with this outline. The routed macro (run r07) fills 56.9%
+of the core, taps and macros included.
+
 Scan ports
 ~~~~~~~~~~
 

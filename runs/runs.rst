@@ -1,22 +1,32 @@
 Runs
 ====
 
-Every run is of the full design at ``LANES`` = 4, at SS with 5% derates and
-30 ps of setup uncertainty. Slack before the clock tree is with ideal clocks
-and placement parasitics. A dash means that the stage was not reached.
+Every run is of the full design, at ``LANES`` = 4 up to r05 and at 3 from
+r06, at SS with 5% derates and 30 ps of setup uncertainty. Slack before the
+clock tree is with ideal clocks and placement parasitics, after the tree with
+placement parasitics, and after routing the sign-off command's, with
+extracted parasitics. A dash means that the stage was not reached.
 
-=====  ============  ============  ========  ==========  ========  =========  =====  ======  ==========================
-run    stage         cells         WNS (ps)  TNS (ps)    hold      overflow   DRC    area    record
-=====  ============  ============  ========  ==========  ========  =========  =====  ======  ==========================
-r01    placement     72,921 inst.  +78       0           -15.9     --         --     14,121  r01_first_placement.rst
-r02    global place  failed        --        --          --        --         --     --      r02_regions.rst
-r03    placement     68,101        +78       0           -15.9     --         --     14,121  below
-r04    placement     66,867        +89       0           -11.7     --         --     13,948  below
-=====  ============  ============  ========  ==========  ========  =========  =====  ======  ==========================
+=====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
+run    stage          cells         WNS (ps)  TNS (ps)    hold      overflow   DRC    area    record
+=====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
+r01    placement      72,921 inst.  +78       0           -15.9     --         --     14,121  r01_first_placement.rst
+r02    global place   failed        --        --          --        --         --     --      r02_regions.rst
+r03    placement      68,101        +78       0           -15.9     --         --     14,121  below
+r04    placement      66,867        +89       0           -11.7     --         --     13,948  below
+r05    global route   --            +76.4     0           +2.4      0          --     --      r05_clock_tree_trial.rst
+r06    placement      57,575        +93.3     0           -14.0     --         --     11,721  r06_three_lanes.rst
+r07    GDS, sign-off  64,134        +0.5      0           +0.2      0          194    12,264  r07_first_routed.rst
+r08    global route   --            +23.8     0           +4.8      0          --     --      r08_band_blockage.rst
+r09    ECO, sign-off  64,142        see r09   see r09     see r09   0          see    12,264  r09_scan_out_eco.rst
+=====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
-detailed placement. Hold before the clock tree is not a sign-off figure, and
-is listed only to show where the SRAM inputs will need hold buffers.
+detailed placement, and for r07 and r09 the sign-off command's cell and macro
+area. The DRC count of r07 is the markers of the two rules that stock blocks
+do not break, in the 52 windows of 260 that the deck ran on. Hold before the
+clock tree is not a sign-off figure, and is listed only to show where the
+SRAM inputs will need hold buffers.
 
 r03 is the CI flow (``make ci``) from a clean checkout of commit 7bdc19d, with
 r01's settings and the region fences taken out. It repeated r01's placement
@@ -37,3 +47,9 @@ gave 69,640 cells, and placement 66,867 cells with 14.1% SLVT, no slew,
 capacitance or fanout violations, +89 ps worst setup slack and -11.7 ps hold
 before the tree. Its last routability pass left an overflow of 8.42. The
 settings are to be committed after a CI run of their own.
+
+The CI flow from a clean checkout of commit 32ceafe (three lanes) took 21 min
+37 s. Its function checks passed (bench 12 of 12, coverage 99.4% of lines and
+99.1% of branches, mutants 29 of 30 and 19 of 20), and its placement repeated
+r06's exactly: the floorplan check counted the same 8,703 and 2,568 cells in
+its two open region items.

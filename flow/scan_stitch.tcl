@@ -160,13 +160,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
       }
     }
   }
+  # An output buffer stands between the gate and the pin, so that the port sees a
+  # buffer and not logic.
   set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$gate findITerm A] connect $enable_net
   [$gate findITerm B] connect $previous
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
+  [$out_buffer findITerm A] connect $gated_net
+  [$out_buffer findITerm Y] connect $out_net
   set pin_box [[lindex [$out_port getBPins] 0] getBBox]
-  $gate setLocation [$pin_box xMin] [$core yMin]
-  $gate setPlacementStatus PLACED
+  foreach cell [list $gate $out_buffer] {
+    $cell setLocation [$pin_box xMin] [$core yMin]
+    $cell setPlacementStatus PLACED
+  }
 
   set clock [expr {$chain < 7 ? "clk" : "ring_clk"}]
   utl::info FLW 932 "Scan chain $chain on $clock: [llength $order] flops."

@@ -73,7 +73,8 @@ Misses
 
 - electrical, port_buffers: the eight ``scan_out`` pins hang straight on
   their ``scan_en`` gates, with no buffer between logic and port. The scan
-  stitch now adds one, and r09 adds the same buffers to this database by ECO.
+  stitch now adds one, and ``make eco-scan-out`` adds the same buffers to this
+  database by ECO, which had not finished routing when this was written.
 - drc: 166 ``M6.W.2`` markers (M6 wider than 640 nm) and 28 ``V7.M7.EN.1``
   markers (V7 enclosure by M7), in the 52 of 260 windows that the deck ran
   on. They stand on the crossings of the M5 straps with the M8 straps

@@ -18,11 +18,10 @@ r05    global route   --            +76.4     0           +2.4      0          -
 r06    placement      57,575        +93.3     0           -14.0     --         --     11,721  r06_three_lanes.rst
 r07    GDS, sign-off  64,134        +0.5      0           +0.2      0          194    12,264  r07_first_routed.rst
 r08    global route   --            +23.8     0           +4.8      0          --     --      r08_band_blockage.rst
-r09    ECO, sign-off  64,142        see r09   see r09     see r09   0          see    12,264  r09_scan_out_eco.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
-detailed placement, and for r07 and r09 the sign-off command's cell and macro
+detailed placement, and for r07 the sign-off command's cell and macro
 area. The DRC count of r07 is the markers of the two rules that stock blocks
 do not break, in the 52 windows of 260 that the deck ran on. Hold before the
 clock tree is not a sign-off figure, and is listed only to show where the

@@ -3,80 +3,101 @@
 Bugle-SPMV is a sparse matrix-vector multiply engine for a sparse-solver
 accelerator, built as one flat ASAP7 hard macro (`bugle_spmv`) for 1.0 GHz at
 the slow corner (SS, 0.63 V, 100 C). It reads a compressed matrix stream on a
-256-bit AXI4-Stream port, unpacks one group of up to four nonzeros a cycle,
-multiplies each by its x element in four lanes with private SRAM copies of
+256-bit AXI4-Stream port, unpacks one group of up to three nonzeros a cycle,
+multiplies each by its x element in three lanes with private SRAM copies of
 the x window and the value dictionary, sums every row in a fixed order of
 additions and returns one (row index, FP32 sum) result per row.
 
-![Placed layout](runs/bugle_spmv_place.png)
+![Routed layout](runs/bugle_spmv_routed.png)
 
-The picture is the placed design of run r01, which r03 repeated exactly,
-before the clock tree: the aligner and its bit-ordered register columns at the
-west edge, the two SRAM rows on the north and south edges, and most of the
-multipliers, tree, accumulator and result FIFO to the east (about 10,000 of
-their cells still stand west of the rows, which is open).
+The picture is the routed macro of run r07, M2 to M7 only (M2 blue, M3 green,
+M4 orange, M5 red, M6 purple, M7 black): the aligner at the west edge, the
+north SRAM row with lanes 0 and 1, lane 2 at the east end of the south row,
+and the multipliers, tree, accumulator and result FIFO to the east. The
+placement of the same run is in `runs/bugle_spmv_place.png`.
 
-**Status: not signed off.** The design is placed, not routed. No `signoff run`
-over the whole configuration has been made, so the only sign-off verdicts are
-the partial ones listed below.
+**Status: not signed off.** The routed macro passes 26 of the sign-off
+command's checks in both modes at every corner. Two fail: electrical (the
+eight `scan_out` pins have no output buffer) and drc (M6 and M7 pads of the
+power grid's via stacks). Both stand in `signoff/pending` with their
+figures.
+
+**RTL freeze.** The RTL is frozen at commit 757f203 (three lanes), with the
+outline fixed at RTL freeze: core 186.624 x 116.640 um (432 rows) and die
+190.944 x 120.960 um, 1.6:1, sized for 54% utilization from the first
+three-lane synthesis. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures come from run r03, the CI flow from a clean checkout of commit
-7bdc19d: the function checks and the flow to placement (see runs/runs.rst).
-Nothing below is a routed or extracted figure.
+Figures come from run r07, the first routed macro, built from commit cbcdf13
+and judged by `signoff run signoff/bugle_spmv.toml --record` (report in
+`build/signoff/full`, main figures in `runs/signoff.csv`), unless the source
+says otherwise. Power, IR drop and paths through the SRAMs rest on their
+typical-only views and are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +78 ps worst setup slack at placement, ideal clocks | r03 |
-| setup and hold, every mode and corner, extracted | no negative slack | not run (not routed) | |
-| port budgets, drivers, loads, exceptions | as the specification | `signoff --early`: sdc, constrained, exceptions pass | r03 |
-| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 1,000 (4,000 at 4 lanes) | bench `workload` |
-| x window reload | 256 cycles or fewer | 256 | bench `workload` |
-| testbench on RTL | every run passes | 12 of 12 | `signoff --only bench` |
-| coverage | 90% lines and branches | 99.4% lines, 99.1% branches | `signoff --only coverage` |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants` |
-| placed cells | about 50,000 (ceiling 100,000) | 68,101 cells, taps and macros aside, at 4 lanes | r03 |
-| starting utilization | 54% | 52.8% (the outline was sized at 53.8% before dead logic was dropped) | r03 |
-| outline | 1.6:1, wide east to west | core 207.36 x 129.60 um, die 211.68 x 133.92 um | r03 |
-| SLVT share | at most 25% of cells | 12.8% of placed cells | r03 |
-| layers | signals to M7, M8 and M9 power only | signals M2 to M7; M8 and M9 straps | floorplan check, r03 |
-| bit-sliced registers | within 1 um of their sites, columns in bit order | 1,238 registers in 9 columns, 0.000 um worst | bit-slice check, r03 |
-| scan | full scan, chains per clock domain | 7 chains of 1,516 to 1,517 flops on `clk`, 1 of 223 on `ring_clk` | floorplan check, r03 |
-| static IR drop | 3% per rail | not run | |
-| clock tree, skew at port registers | 5% of the period or 30 ps | not run (no tree yet) | |
-| DRC, LVS, antennas | as the kit's stock blocks | not run | |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +0.5 ps worst setup slack (func, SS), extracted | r07 sign-off slack |
+| setup and hold, every mode and corner | no negative slack | all 42 items pass; worst hold +0.2 ps (FF) | r07 sign-off slack |
+| port budgets, drivers, loads, exceptions | as the specification | sdc, constrained, exceptions pass | r07 sign-off |
+| port registers near the mean arrival | 5% of the period or 30 ps | 31.2 ps (sign-off); 32.1 ps at SS, 24.3 ps at FF (own) | r07 clocks, clock figures |
+| clock slew at typical | 60 ps | 55.0 ps | r07 clocks, clock figures |
+| insertion delay | | 163 to 318 ps at SS, mean 264 ps | r07 clock figures |
+| slew, capacitance, fanout, port buffers | as Liberty and the SDC | pass except port buffers on `scan_out` (8 ports) | r07 electrical, open |
+| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 999 (2,998 at 3 lanes) | r07 bench, goals |
+| x window reload | 256 cycles or fewer | 256 | r07 bench, goals |
+| testbench on RTL and netlists | every run passes | 12 of 12 on RTL; gate simulation 24 of 24 | r07 bench, gatesim |
+| coverage | 90% lines and branches | 99.4% lines, 99.1% branches | r07 coverage |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught, one more of each proved equivalent by the tool | r07 mutants |
+| equivalence, RTL match, structure, crossings | pass | pass | r07 sign-off |
+| placed cells | about 50,000 (ceiling 100,000) | 64,134 routed (57,575 at placement), 3 lanes | r07, r06 |
+| outline | 1.6:1 at 54%, wide east to west | core 186.624 x 116.640 um, 54.1% at the floorplan, 56.9% routed | r06, r07 |
+| SLVT share | at most 25% of cells | 12.7% | r07 clock figures |
+| layers | signals to M7, M8 and M9 power only | signals M2 to M7; routing check passes | r07 routing, floorplan check |
+| bit-sliced registers | within 1 um of their sites, in bit order | 1,124 registers in 8 columns, 0.000 um worst, routed | r07 bit-slice check |
+| scan | full scan, chains per clock domain | 7 chains of 1,400 or 1,401 flops on `clk`, 1 of 223 on `ring_clk`; shift simulation passes | r07 floorplan check, scan-sim |
+| four-state simulation | no control output unknown after reset | none in 500 cycles; one block runs | `make four-state` |
+| static IR drop | 3% per rail | 2.41% (16.9 mV) at 60.1 mW | r07 ir, power |
+| routing, antennas | no violation | 0 router violations; ASAP7 has no antenna rules | r07 routing |
+| DRC | as the kit's stock blocks | 166 M6.W.2 and 28 V7.M7.EN.1 markers in 52 of 260 windows | r07 drc, open |
+| LVS | as the kit's stock blocks | pass (metal traced to cell pins) | r07 lvs |
+| unit regions | east units east of the rows, aligner in its strip | 8,704 and 2,568 cells outside, open | r07 floorplan check |
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and the cases; the RTL of
-every unit at full size; the self-checking testbench with its twelve runs;
-coverage and mutants above their bars; constraints for both modes; the flow
-through placement with the project's own floorplan, pin, power-grid,
-bit-slice placement and scan scripts; `signoff --early` on the placed
-database.
+Closed: the specification, model, cases and RTL of every unit at three lanes;
+the testbench, coverage and mutants; constraints for both modes; the flow to
+GDS with the project's floorplan, pin, power-grid, bit-slice, scan, clock-tree
+and final-report scripts; the first full sign-off run on the routed macro; the
+shift and four-state simulations; CI.
 
-Open:
+Open, each with its figure in `signoff/pending` or runs/:
 
-- The clock tree, routing, GDS and the full `signoff run`. None has been run.
-- Unit regions: the multipliers, tree, accumulator and FIFO are not yet held
-  east of the macro rows, nor the aligner to its west strip (signoff/pending,
-  runs r01 and r02).
-- `LANES` sizing: at four lanes the placed design has about 68,000 cells,
-  well above the 50,000 of the statement. Three lanes would come nearer
-  (about 8,500 cells fewer by the synthesis figures of r01), at 3 G
-  nonzeros/s. The change is not made; it touches the group format's limit,
-  the tree's shape, the macro rows and the cases.
-- Two mutants survive. Mutant 101 (the aligner's pointer reset on a discard)
-  was shown equal at the ports by our own induction proof, which the
-  sign-off tool's proof does not reach in its time limit. Mutant 10 (the
-  ring's configuration word loaded every ring cycle) cannot be told apart at
-  the ports at the 10:1 clock ratio, because the core reads the word once a
-  round, on the same ring edge.
-- CI takes about 42 minutes, against an aim of 20, because global placement
-  alone takes about 16 minutes on four threads.
-- The scan shift simulation through every chain and the four-state Icarus
-  check of the control outputs are not written yet.
+- DRC on the power grid (r07): the M5-to-M8 via stacks leave M6 pads wider
+  than 640 nm and V7 cuts short of their M7 enclosure. The grid is to be
+  rebuilt with M7 straps between M6 and M8, which means running the flow
+  again from the floorplan.
+- The `scan_out` output buffers: the scan stitch script now builds them, but
+  no run from synthesis has yet done so. `make eco-scan-out` adds the same
+  buffers to r07's routed database; its detailed routing was still running
+  when this was written, so it is not judged.
+- Unit regions: 8,704 multiplier, tree, accumulator and FIFO cells stand west
+  of the macro rows, and 2,568 aligner and extractor cells outside the west
+  strip (fences diverged in r02; a partial blockage in r08 halved both counts
+  at 45 ps of slack and was not kept).
+- Timing margin is thin: +0.5 ps setup on the window advance
+  (`u_aligner/pointer_q` to `window_q`) and +0.2 ps hold on an x window's
+  address pin, both at their worst corner.
+- Two mutants survive in the sign-off tool: 10, the ring's configuration
+  word loaded every ring cycle (not visible at the ports at the 10:1 clock
+  ratio), and 102, the aligner's pointer reset on a discard (the same change
+  that an earlier session showed equal at the ports by its own induction,
+  then numbered 101).
+- CI takes about 22 minutes, against an aim of 20.
+- The hand-off views (LEF and Liberty at SS and FF, written each in a
+  session of its own) are built by `make views`, but were not checked
+  against the routed database by a `[[rebuilt]]` entry.
 
 ## Documents
 
@@ -93,17 +114,37 @@ Open:
 
 The project needs the machine's installed tools: the sign-off command
 `signoff`, OpenROAD-flow-scripts with its asap7 platform (`$FLOW_HOME`),
-OpenROAD, Yosys (with its built-in slang front end), Verilator and Python 3.11
-with pytest. `.ci/run` installs the Python and Debian packages it uses.
+OpenROAD, Yosys (with its built-in slang front end), Verilator, Icarus
+Verilog, KLayout's Python module (`$PYTHON_EXE`) and Python 3.11 with
+pytest. `.ci/run` installs the Python and Debian packages it uses.
 
 The test command, which CI runs:
 
     make ci
 
 It runs the model's self-test and checks the committed cases against their
-generator, `signoff run signoff/bugle_spmv.toml --only lock,design,bench,mutants,coverage`,
+generator, the four-state Icarus simulation of the RTL,
+`signoff run signoff/bugle_spmv.toml --only lock,design,bench,mutants,coverage`,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan, scan and bit-slice checks.
 
-Other targets: `make synth`, `make floorplan`, `make place`, `make early`,
-`make check-floorplan`, `make check-bit-slice`, `make picture`.
+The whole sign-off, which takes about four hours on this machine (detailed
+routing alone took 2 h 34 min on eight threads and 22 GB):
+
+    make signoff
+
+It builds the flow to GDS and the hand-off views (GDS, LEF, Liberty at SS and
+FF, netlist, SPEF, SDC in `build/handoff`), runs
+`signoff run signoff/bugle_spmv.toml` in every mode and corner, and then the
+project's own checks on the routed database: floorplan and scan, bit-sliced
+placement, clock figures at SS, FF and typical (insertion delay, port
+register skew, clock slew, SLVT share, utilization), the shift simulation of
+every chain and the four-state simulation. Each step runs, and the target
+fails if any failed.
+
+Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
+`make route`, `make finish`, `make views`, `make early`,
+`make check-floorplan`, `make check-bit-slice`, `make clock-figures`,
+`make scan-sim`, `make four-state`, `make eco-scan-out`, `make picture`,
+`make routed-picture`. The checks take `CHECK_ODB=6_final.odb` (and
+`CHECK_SPEF`) or `SCAN_ODB=6_final.odb` to read the routed database.

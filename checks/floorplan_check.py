@@ -365,8 +365,12 @@ def check_scan(block):
             fail(f"chain {chain} runs on {sorted(clocks)}, not {sorted(expected)}")
         if last is not None and re.search(r"/stage_q\[0\]", clean(last.getName())):
             fail(f"chain {chain} ends on synchroniser stage {clean(last.getName())}")
-        out_net, _ = source(block.findBTerm(f"scan_out[{chain}]").getNet())
+        # The port's net has a pin, so the trace to the gate starts at its driver.
+        out_net = block.findBTerm(f"scan_out[{chain}]").getNet()
         gate = out_net.getFirstOutput() if out_net else None
+        while gate is not None and re.match(r"^(BUF|HB)", gate.getInst().getMaster().getName()):
+            out_net = gate.getInst().findITerm("A").getNet()
+            gate = out_net.getFirstOutput() if out_net else None
         tail = last.findITerm("QN").getNet() if last else None
         inputs = set()
         if gate is not None:

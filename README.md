@@ -94,6 +94,10 @@ Open, each with its figure in `signoff/pending` or runs/:
   ratio), and 102, the aligner's pointer reset on a discard (the same change
   that an earlier session showed equal at the ports by its own induction,
   then numbered 101).
+- `make signoff` has not yet run from a clean checkout in one go. Run r07
+  was built stage by stage with the same files (synthesis and placement in
+  one flow variant, copied to the base variant for the final report and the
+  GDS), and the CI run from a clean checkout repeated its placement exactly.
 - CI takes about 22 minutes, against an aim of 20.
 - The hand-off views (LEF and Liberty at SS and FF, written each in a
   session of its own) are built by `make views`, but were not checked

@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci signoff views eco-scan-out clock-figures routed-picture synth outline floorplan place cts route finish early check-floorplan check-bit-slice paths picture clean-flow
+.PHONY: ci signoff views clock-figures routed-picture synth outline floorplan place cts route finish early check-floorplan check-bit-slice paths picture clean-flow
 
 synth:
 	$(ORFS) synth
@@ -41,21 +41,6 @@ route: cts
 
 finish: route
 	$(ORFS) finish
-
-# ECO
-# Output buffers on scan_out, added to a routed database of the base variant
-# that was stitched before the scan stitch made them (r07). The result is the
-# eco variant's 6_final database and GDS.
-ECO_RESULTS = $(WORK_HOME)/results/asap7/bugle_spmv/eco
-
-eco-scan-out:
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-		FLOW_VARIANT=eco NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)' \
-		run RUN_SCRIPT=$(CURDIR)/flow/eco_scan_out.tcl RUN_LOG_NAME_STEM=6_0_eco_scan_out
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK_HOME) \
-		FLOW_VARIANT=eco NUM_CORES=4 DONT_USE_CELLS='$(DONT_USE)' do-6_report do-gds
 
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, since with both

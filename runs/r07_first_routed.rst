@@ -73,8 +73,10 @@ Misses
 
 - electrical, port_buffers: the eight ``scan_out`` pins hang straight on
   their ``scan_en`` gates, with no buffer between logic and port. The scan
-  stitch now adds one, and ``make eco-scan-out`` adds the same buffers to this
-  database by ECO, which had not finished routing when this was written.
+  stitch now adds one. An ECO script that added the same buffers to this
+  database (fillers removed, cells locked, incremental global route, then
+  detailed route) was stopped: the detailed route went over the whole design
+  again, with 251 violations at 70% of its first pass after 35 minutes.
 - drc: 166 ``M6.W.2`` markers (M6 wider than 640 nm) and 28 ``V7.M7.EN.1``
   markers (V7 enclosure by M7), in the 52 of 260 windows that the deck ran
   on. They stand on the crossings of the M5 straps with the M8 straps

@@ -78,10 +78,11 @@ Open, each with its figure in `signoff/pending` or runs/:
   than 640 nm and V7 cuts short of their M7 enclosure. The grid is to be
   rebuilt with M7 straps between M6 and M8, which means running the flow
   again from the floorplan.
-- The `scan_out` output buffers: the scan stitch script now builds them, but
-  no run from synthesis has yet done so. `make eco-scan-out` adds the same
-  buffers to r07's routed database; its detailed routing was still running
-  when this was written, so it is not judged.
+- The `scan_out` output buffers: the scan stitch script now builds them, and
+  the CI placement from a clean checkout has them, but no routed run has yet.
+  An ECO that added them to r07's routed database was stopped, because its
+  detailed route went over the whole design again (251 violations at 70% of
+  its first pass after 35 minutes) and would not have ended in this session.
 - Unit regions: 8,704 multiplier, tree, accumulator and FIFO cells stand west
   of the macro rows, and 2,568 aligner and extractor cells outside the west
   strip (fences diverged in r02; a partial blockage in r08 halved both counts
@@ -149,6 +150,6 @@ fails if any failed.
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make finish`, `make views`, `make early`,
 `make check-floorplan`, `make check-bit-slice`, `make clock-figures`,
-`make scan-sim`, `make four-state`, `make eco-scan-out`, `make picture`,
+`make scan-sim`, `make four-state`, `make picture`,
 `make routed-picture`. The checks take `CHECK_ODB=6_final.odb` (and
 `CHECK_SPEF`) or `SCAN_ODB=6_final.odb` to read the routed database.

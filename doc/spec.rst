@@ -475,7 +475,8 @@ pins              edge    placement
 
 Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
 straps at a 5.4 um pitch, M5 straps over each SRAM that pick up its M4
-supply bars, and M8 and M9 straps at a 10.8 um pitch that carry only power.
+supply bars, M7 straps of 0.544 um at a 10.8 um pitch that join M6 to M8,
+and M8 and M9 straps at a 10.8 um pitch that carry only power.
 The M9 straps are the block's supply pins. LVT is the base flavour, and SLVT
 is allowed where timing needs it, on at most 25% of cells.
 

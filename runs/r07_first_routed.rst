@@ -81,9 +81,12 @@ Misses
   markers (V7 enclosure by M7), in the 52 of 260 windows that the deck ran
   on. They stand on the crossings of the M5 straps with the M8 straps
   (x 29.46, 29.65, 34.86, 35.05, and so on every 5.4 um), where the grid's
-  M5-to-M8 via stacks leave M6 and M7 pads. The next grid connects M6 to M8
-  through M7 straps instead of direct stacks. That needs the floorplan and
-  everything after it to be run again, which this session had no time for.
+  M5-to-M8 via stacks leave M6 and M7 pads. In r07's floorplan database 1,902
+  of the 2,968 M6 pads of the grid's vias are taller than 640 nm. The grid now
+  joins M6 to M8 through M7 straps of 0.544 um instead of direct stacks, and
+  on the same floorplan that leaves none of 2,470 M6 pads taller than 640 nm.
+  That grid has not been routed, nor judged by the deck or the IR check,
+  because it needs the floorplan and everything after it to be run again.
 
 Our own checks on the same database: the floorplan and scan check passed
 with its two region items open (8,704 and 2,568 cells), the bit-slice check

@@ -75,9 +75,10 @@ shift and four-state simulations; CI.
 Open, each with its figure in `signoff/pending` or runs/:
 
 - DRC on the power grid (r07): the M5-to-M8 via stacks leave M6 pads wider
-  than 640 nm and V7 cuts short of their M7 enclosure. The grid is to be
-  rebuilt with M7 straps between M6 and M8, which means running the flow
-  again from the floorplan.
+  than 640 nm and V7 cuts short of their M7 enclosure. The grid script now
+  joins M6 to M8 through M7 straps, which leaves no such M6 pad on the
+  floorplan database, but no run has routed it or judged it by the deck and
+  the IR check.
 - The `scan_out` output buffers: the scan stitch script now builds them, and
   the CI placement from a clean checkout has them, but no routed run has yet.
   An ECO that added them to r07's routed database was stopped, because its

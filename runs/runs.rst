@@ -52,3 +52,8 @@ The CI flow from a clean checkout of commit 32ceafe (three lanes) took 21 min
 99.1% of branches, mutants 29 of 30 and 19 of 20), and its placement repeated
 r06's exactly: the floorplan check counted the same 8,703 and 2,568 cells in
 its two open region items.
+
+The CI flow from a clean checkout of commit 845eff9, with the scan_out output
+buffers and the grid's M7 straps, passed in 26 min 15 s. Its placement has
+8,696 and 2,566 cells in the two open region items, and the floorplan check
+now lists M7 among the supply layers.

@@ -100,7 +100,8 @@ Open, each with its figure in `signoff/pending` or runs/:
   was built stage by stage with the same files (synthesis and placement in
   one flow variant, copied to the base variant for the final report and the
   GDS), and the CI run from a clean checkout repeated its placement exactly.
-- CI takes about 22 minutes, against an aim of 20.
+- CI takes about 26 minutes, against an aim of 20 (the run from a clean
+  checkout of 845eff9 passed in 26 min 15 s).
 - The hand-off views (LEF and Liberty at SS and FF, written each in a
   session of its own) are built by `make views`, but were not checked
   against the routed database by a `[[rebuilt]]` entry.

@@ -138,16 +138,24 @@ signoff: views
 	exit $$status
 
 # CI
-# The function checks, then the flow to global placement and the checks that
-# hold the placed database to its constraints and floorplan.
+# The function checks run beside the flow to global placement, eight threads
+# and four, and the placed database is then held to its constraints and
+# floorplan. Each flow step takes -j1, so the flow runs as it does alone.
 SIGNOFF_CORES = 8
+
+.PHONY: ci-function ci-flow
 
 ci:
 	python3 -m pytest -q model/test_model.py
 	python3 model/make_cases.py --check
 	$(MAKE) four-state
+	$(MAKE) -j2 --output-sync=target ci-function ci-flow
+
+ci-function:
 	signoff run signoff/bugle_spmv.toml --only lock,design,bench,mutants,coverage \
 		--out build/signoff/function -j $(SIGNOFF_CORES)
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) check-bit-slice
+
+ci-flow:
+	$(MAKE) -j1 early
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 check-bit-slice

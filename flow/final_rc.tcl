@@ -2,3 +2,6 @@
 # final report stops on that (PSM-0021). Take the extraction rules' figures.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
+
+# VT SWAP ECO
+source $::env(FLOW_DIR)/eco_vt.tcl

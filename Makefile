@@ -48,8 +48,8 @@ finish: route
 HANDOFF = $(CURDIR)/build/handoff
 
 views: finish
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=slow RUN_LOG_NAME_STEM=6_9_views_slow
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=6_9_views_fast
 	mkdir -p $(HANDOFF)
 	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/6_final.sdc \
 		$(RESULTS)/bugle_spmv.lef $(RESULTS)/bugle_spmv_slow.lib $(RESULTS)/bugle_spmv_fast.lib $(HANDOFF)/

@@ -18,6 +18,7 @@ r05    global route   --            +76.4     0           +2.4      0          -
 r06    placement      57,575        +93.3     0           -14.0     --         --     11,721  r06_three_lanes.rst
 r07    GDS, sign-off  64,134        +0.5      0           +0.2      0          194    12,264  r07_first_routed.rst
 r08    global route   --            +23.8     0           +4.8      0          --     --      r08_band_blockage.rst
+r10    GDS, timing    64,134        +17.9     0           +0.9      0          --     12,264  r10_vt_eco.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -57,3 +58,7 @@ The CI flow from a clean checkout of commit 845eff9, with the scan_out output
 buffers and the grid's M7 straps, passed in 26 min 15 s. Its placement has
 8,696 and 2,566 cells in the two open region items, and the floorplan check
 now lists M7 among the supply layers.
+
+The CI flow from a clean checkout of commit b1eb336, which runs the function
+checks beside the flow to global placement, passed in 22 min 4 s, against
+26 min 15 s in series. The function checks took about 5 minutes of it.

@@ -144,6 +144,198 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   }
 }
 
+# HOLD BUFFERS
+# A hold path with no SLVT cell left gets one of its buffers swapped for the
+# hold buffer of the same footprint (BUFx2 for HB2xp67, and so on). Their pins
+# differ slightly, so a swap is made only where every via that lands on the
+# buffer's pins still lands on the new master's pin, clear of its other M1.
+set eco_hold_twins {BUFx2 HB2xp67 BUFx3 HB3xp67 BUFx4 HB4xp67}
+set eco_enclosure {9 11}
+set eco_spacing 18
+
+proc eco_hold_twin {master} {
+  global eco_hold_twins
+  foreach {buffer delay} $eco_hold_twins {
+    foreach vt {L SL} {
+      if {$master eq "${buffer}_ASAP7_75t_$vt"} {
+        return "${delay}_ASAP7_75t_$vt"
+      }
+    }
+  }
+  return ""
+}
+
+# Vias of a net that land inside an instance, in the master's own coordinates.
+proc eco_pin_vias {inst iterm} {
+  set box [$inst getBBox]
+  set width [expr {[$box xMax] - [$box xMin]}]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  set orient [$inst getOrient]
+  set vias {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [[$iterm getNet] getWire]
+  set x 0
+  set y 0
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == 12} {
+      break
+    }
+    if {$opcode == 4 || $opcode == 5} {
+      lassign [$decoder getPoint] x y
+    }
+    if {($opcode == 6 || $opcode == 7) && $x >= [$box xMin] && $x <= [$box xMax]
+        && $y >= [$box yMin] && $y <= [$box yMax]} {
+      set via [$decoder getTechVia]
+      if {$via eq "NULL"} {
+        set via [$decoder getVia]
+      }
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "M1"} {
+        continue
+      }
+      set local_x [expr {$x - [$box xMin]}]
+      set local_y [expr {$y - [$box yMin]}]
+      if {$orient eq "MX" || $orient eq "R180"} {
+        set local_y [expr {$height - $local_y}]
+      }
+      if {$orient eq "MY" || $orient eq "R180"} {
+        set local_x [expr {$width - $local_x}]
+      }
+      lappend vias [list $local_x $local_y]
+    }
+  }
+  return $vias
+}
+
+# A via lands when its cut's centre lies on one of the pin's M1 shapes, and
+# stays clear when its M1 enclosure keeps the spacing to every other M1 shape
+# of the new master.
+proc eco_m1_rects {master_name pin_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set own {}
+  set others {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach rect [$mpin getGeometry] {
+        set layer [$rect getTechLayer]
+        if {$layer eq "NULL" || [$layer getName] ne "M1"} {
+          continue
+        }
+        set coords [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        if {[$mterm getName] eq $pin_name} {
+          lappend own $coords
+        } elseif {[$mterm getSigType] eq "SIGNAL"} {
+          lappend others $coords
+        }
+      }
+    }
+  }
+  foreach rect [$master getObstructions] {
+    set layer [$rect getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "M1"} {
+      lappend others [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    }
+  }
+  return [list $own $others]
+}
+
+proc eco_lands {master_name pin_name point} {
+  global eco_enclosure eco_spacing
+  lassign [eco_m1_rects $master_name $pin_name] own others
+  lassign $point x y
+  set on_pin 0
+  foreach rect $own {
+    lassign $rect x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set on_pin 1
+    }
+  }
+  if {!$on_pin} {
+    return 0
+  }
+  lassign $eco_enclosure half_x half_y
+  foreach rect $others {
+    lassign $rect x0 y0 x1 y1
+    set gap_x [expr {max($x0 - ($x + $half_x), ($x - $half_x) - $x1)}]
+    set gap_y [expr {max($y0 - ($y + $half_y), ($y - $half_y) - $y1)}]
+    if {max($gap_x, $gap_y) < $eco_spacing} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc eco_fits {inst twin} {
+  if {[[ord::get_db] findMaster $twin] eq "NULL" || [llength [get_lib_cells -quiet */$twin]] == 0} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      return 0
+    }
+    set pin [[$iterm getMTerm] getName]
+    set vias [eco_pin_vias $inst $iterm]
+    if {[llength $vias] == 0} {
+      return 0
+    }
+    foreach point $vias {
+      if {![eco_lands $twin $pin $point]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+set eco_delayed 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -scenes fast -slack_max $eco_hold_margin \
+    -group_path_count 2000 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    break
+  }
+  set count [llength $ends]
+  set paths {}
+  foreach end $ends {
+    lappend paths [eco_path_insts [list $end]]
+  }
+  set swaps 0
+  foreach names $paths {
+    foreach name $names {
+      if {[lsearch -exact $eco_kept $name] >= 0} {
+        continue
+      }
+      set inst [get_cells $name]
+      set master [get_property $inst ref_name]
+      set twin [eco_hold_twin $master]
+      if {$twin eq "" || ![eco_fits [sta::sta_to_db_inst $inst] $twin]} {
+        continue
+      }
+      replace_cell $inst $twin
+      set outputs [get_pins -of_objects $inst -filter "direction == output"]
+      set through [find_timing_paths -path_delay max -scenes slow -through $outputs]
+      if {[llength $through] && [get_property [lindex $through 0] slack] < $eco_setup_margin} {
+        replace_cell $inst $master
+        lappend eco_kept $name
+        continue
+      }
+      puts "ECO $name $twin"
+      lappend eco_kept $name
+      incr swaps
+      break
+    }
+  }
+  puts "ECO hold buffer round $round: $count endpoints under $eco_hold_margin ps, $swaps buffers swapped"
+  incr eco_delayed $swaps
+  if {$swaps == 0} {
+    break
+  }
+}
+
 puts "ECO end: setup [eco_worst max slow] ps at slow, hold [eco_worst min fast] ps at fast,\
-  $eco_faster cells to SLVT, $eco_slower to LVT, SLVT [format %.1f [expr {100 * [eco_slvt_share]}]]%"
+  $eco_faster cells to SLVT, $eco_slower to LVT, $eco_delayed hold buffers, SLVT [format %.1f [expr {100 * [eco_slvt_share]}]]%"
 file delete $eco_spef

@@ -77,6 +77,38 @@ proc eco_worst {kind corner} {
 puts "ECO start: setup [eco_worst max slow] ps at slow, hold [eco_worst min fast] ps at fast,\
   SLVT [format %.1f [expr {100 * [eco_slvt_share]}]]%"
 
+# CLOCK SLEW
+# The clock slew limit stands at TT, which this session does not load. On the
+# tree's BUFx12 leaves, slews at SS run about 1.39 times those at TT (r09's
+# worst leaf read 85.9 ps at SS and 62.0 ps at TT), so a leaf whose sinks pass
+# 75 ps at SS, about 54 ps at TT, gets an SLVT driver.
+set eco_clock_slew 75
+set eco_clock_drivers {}
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $eco_clock_slew} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    lappend eco_clock_drivers [get_full_name [get_cells -of_objects $driver]]
+  }
+}
+set eco_clock_swaps 0
+foreach name [lsort -unique $eco_clock_drivers] {
+  set inst [get_cells $name]
+  set twin [eco_twin [get_property $inst ref_name] L SL]
+  if {$twin ne ""} {
+    replace_cell $inst $twin
+    puts "ECO $name $twin"
+    incr eco_clock_swaps
+  }
+}
+puts "ECO clock slew: [llength [lsort -unique $eco_clock_drivers]] leaf drivers over $eco_clock_slew ps at SS, $eco_clock_swaps to SLVT"
+
 # SETUP
 set eco_faster 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -149,9 +181,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # hold buffer of the same footprint (BUFx2 for HB2xp67, and so on). Their pins
 # differ slightly, so a swap is made only where every via that lands on the
 # buffer's pins still lands on the new master's pin, clear of its other M1.
-set eco_hold_twins {BUFx2 HB2xp67 BUFx3 HB3xp67 BUFx4 HB4xp67}
-set eco_enclosure {9 11}
-set eco_spacing 18
+# The hook is sourced inside a procedure, so what the procedures below share
+# is global.
+set ::eco_hold_twins {BUFx2 HB2xp67 BUFx3 HB3xp67 BUFx4 HB4xp67}
+set ::eco_enclosure {9 11}
+set ::eco_spacing 18
 
 proc eco_hold_twin {master} {
   global eco_hold_twins
@@ -337,5 +371,5 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 puts "ECO end: setup [eco_worst max slow] ps at slow, hold [eco_worst min fast] ps at fast,\
-  $eco_faster cells to SLVT, $eco_slower to LVT, $eco_delayed hold buffers, SLVT [format %.1f [expr {100 * [eco_slvt_share]}]]%"
+  $eco_clock_swaps clock drivers and $eco_faster cells to SLVT, $eco_slower to LVT, $eco_delayed hold buffers, SLVT [format %.1f [expr {100 * [eco_slvt_share]}]]%"
 file delete $eco_spef

@@ -39,7 +39,11 @@ cts: place
 route: cts
 	$(ORFS) route NUM_CORES=8
 
+# The ECO chooses its swaps on the filled database, in a session of its own,
+# and the final report applies them.
 finish: route
+	$(ORFS) $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) finish
 
 # HAND-OFF VIEWS

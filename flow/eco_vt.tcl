@@ -1,17 +1,31 @@
-# The last setup misses of the routed database are mended by moving cells on
-# the failing paths from LVT to SLVT, and the last hold misses by moving SLVT
-# cells on those paths back to LVT. Each twin has the same footprint and pins
-# and differs only in its implant layer, so no wire moves and no routing is
-# redone. Margins are in ps above the flow's own extraction.
+# The last misses of the routed database are mended by swapping cells for
+# twins of the same footprint, so that no wire moves. Setup paths get SLVT
+# cells, hold paths get LVT cells and hold buffers, and long clock leaves get
+# SLVT drivers. This session decides the swaps on the filled database and
+# writes them to a list, which the final report's hook applies before it
+# writes the final database. Extraction re-encodes the database's wires and
+# drops the router's patch shapes, so it must not run in the session that
+# writes the database. Margins are in ps above the flow's own extraction.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+
 set eco_setup_margin 5
 set eco_hold_margin 3
 set eco_slvt_ceiling 0.20
 set eco_rounds 6
+set eco_swaps {}
+
+proc eco_replace {inst master} {
+  global eco_swaps
+  replace_cell $inst $master
+  lappend eco_swaps [list [[sta::sta_to_db_inst $inst] getName] $master]
+}
 
 # PARASITICS
 # Each corner reads the extracted parasitics, as sign-off does. The final report
 # propagates the clocks only after this hook, so it is done here first.
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/layer_rc.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 set eco_spef $::env(RESULTS_DIR)/6_0_eco.spef
@@ -102,7 +116,7 @@ foreach name [lsort -unique $eco_clock_drivers] {
   set inst [get_cells $name]
   set twin [eco_twin [get_property $inst ref_name] L SL]
   if {$twin ne ""} {
-    replace_cell $inst $twin
+    eco_replace $inst $twin
     puts "ECO $name $twin"
     incr eco_clock_swaps
   }
@@ -123,7 +137,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set inst [get_cells $name]
     set twin [eco_twin [get_property $inst ref_name] L SL]
     if {$twin ne ""} {
-      replace_cell $inst $twin
+      eco_replace $inst $twin
       puts "ECO $name $twin"
       incr swaps
     }
@@ -158,11 +172,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     if {$twin eq ""} {
       continue
     }
-    replace_cell $inst $twin
+    eco_replace $inst $twin
     set outputs [get_pins -of_objects $inst -filter "direction == output"]
     set through [find_timing_paths -path_delay max -scenes slow -through $outputs]
     if {[llength $through] && [get_property [lindex $through 0] slack] < $eco_setup_margin} {
-      replace_cell $inst $master
+      eco_replace $inst $master
       lappend eco_kept $name
       continue
     }
@@ -349,11 +363,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       if {$twin eq "" || ![eco_fits [sta::sta_to_db_inst $inst] $twin]} {
         continue
       }
-      replace_cell $inst $twin
+      eco_replace $inst $twin
       set outputs [get_pins -of_objects $inst -filter "direction == output"]
       set through [find_timing_paths -path_delay max -scenes slow -through $outputs]
       if {[llength $through] && [get_property [lindex $through 0] slack] < $eco_setup_margin} {
-        replace_cell $inst $master
+        eco_replace $inst $master
         lappend eco_kept $name
         continue
       }
@@ -373,3 +387,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 puts "ECO end: setup [eco_worst max slow] ps at slow, hold [eco_worst min fast] ps at fast,\
   $eco_clock_swaps clock drivers and $eco_faster cells to SLVT, $eco_slower to LVT, $eco_delayed hold buffers, SLVT [format %.1f [expr {100 * [eco_slvt_share]}]]%"
 file delete $eco_spef
+
+# SWAP LIST
+# The list is written in the order of the swaps, so a cell that was swapped
+# back ends on its last master.
+set list_file [open $::env(RESULTS_DIR)/6_0_eco_swaps.txt w]
+foreach swap $eco_swaps {
+  puts $list_file $swap
+}
+close $list_file
+puts "ECO list: [llength $eco_swaps] swaps in 6_0_eco_swaps.txt"

@@ -255,9 +255,9 @@ proc eco_pin_vias {inst iterm} {
   return $vias
 }
 
-# A via lands when its cut's centre lies on one of the pin's M1 shapes, and
-# stays clear when its M1 enclosure keeps the spacing to every other M1 shape
-# of the new master.
+# A via lands when every part of its M1 enclosure that the old pin covered is
+# covered by the new pin too, and stays clear when that enclosure keeps the
+# spacing to every other M1 shape of the new master.
 proc eco_m1_rects {master_name pin_name} {
   set master [[ord::get_db] findMaster $master_name]
   set own {}
@@ -287,21 +287,31 @@ proc eco_m1_rects {master_name pin_name} {
   return [list $own $others]
 }
 
-proc eco_lands {master_name pin_name point} {
-  global eco_enclosure eco_spacing
-  lassign [eco_m1_rects $master_name $pin_name] own others
-  lassign $point x y
-  set on_pin 0
-  foreach rect $own {
+proc eco_covered {rects x y} {
+  foreach rect $rects {
     lassign $rect x0 y0 x1 y1
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      set on_pin 1
+      return 1
     }
   }
-  if {!$on_pin} {
-    return 0
-  }
+  return 0
+}
+
+proc eco_lands {old_master new_master pin_name point} {
+  global eco_enclosure eco_spacing
+  set old_pin [lindex [eco_m1_rects $old_master $pin_name] 0]
+  lassign [eco_m1_rects $new_master $pin_name] new_pin others
+  lassign $point x y
   lassign $eco_enclosure half_x half_y
+  for {set dx -$half_x} {$dx <= $half_x} {incr dx} {
+    for {set dy -$half_y} {$dy <= $half_y} {incr dy} {
+      set px [expr {$x + $dx}]
+      set py [expr {$y + $dy}]
+      if {[eco_covered $old_pin $px $py] && ![eco_covered $new_pin $px $py]} {
+        return 0
+      }
+    }
+  }
   foreach rect $others {
     lassign $rect x0 y0 x1 y1
     set gap_x [expr {max($x0 - ($x + $half_x), ($x - $half_x) - $x1)}]
@@ -331,7 +341,7 @@ proc eco_fits {inst twin} {
       return 0
     }
     foreach point $vias {
-      if {![eco_lands $twin $pin $point]} {
+      if {![eco_lands [[$inst getMaster] getName] $twin $pin $point]} {
         return 0
       }
     }

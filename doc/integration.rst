@@ -38,6 +38,13 @@ port        budget in ``func``            note
 ``scan_``   4 ns in and out in ``shift``  40% of the 10 ns shift period
 ==========  ===========================  ==============================
 
+The Liberty views at SS and FF are written from the extracted macro without
+driving cells on its inputs, so the top's timing adds its own drivers once.
+Their arcs are scalar, taken with ideal input slews, and do not scale
+with the top's. Hold inside the macro is thin on lane 2's x window write data
+pins (under 1 ps at FF), which leaves nothing for a top whose flat timing
+reads the macro's hold a few picoseconds worse than the macro alone.
+
 ``ring_clk`` is asynchronous to ``clk``, and both resets are asynchronous at
 the pins. Every path between the two clocks inside the macro ends on a
 synchroniser or on a word held under a synchronised level.

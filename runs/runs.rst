@@ -18,12 +18,14 @@ r05    global route   --            +76.4     0           +2.4      0          -
 r06    placement      57,575        +93.3     0           -14.0     --         --     11,721  r06_three_lanes.rst
 r07    GDS, sign-off  64,134        +0.5      0           +0.2      0          194    12,264  r07_first_routed.rst
 r08    global route   --            +23.8     0           +4.8      0          --     --      r08_band_blockage.rst
+r09    GDS, sign-off  64,039        +25.9     0           -2.6      0          0      12,257  r09_clean_signoff.rst
 r10    GDS, timing    64,134        +17.9     0           +0.9      0          --     12,264  r10_vt_eco.rst
+r11    GDS, sign-off  64,039        +25.9     0           +0.4      0          0      12,257  r11_eco_signoff.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
-detailed placement, and for r07 the sign-off command's cell and macro
-area. The DRC count of r07 is the markers of the two rules that stock blocks
+detailed placement, and for the routed runs the sign-off command's cell and
+macro area (r10 ran only the timing checks and keeps r07's). The DRC count from r07 on is the markers of the rules that stock blocks
 do not break, in the 52 windows of 260 that the deck ran on. Hold before the
 clock tree is not a sign-off figure, and is listed only to show where the
 SRAM inputs will need hold buffers.

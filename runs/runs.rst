@@ -63,4 +63,6 @@ now lists M7 among the supply layers.
 
 The CI flow from a clean checkout of commit b1eb336, which runs the function
 checks beside the flow to global placement, passed in 22 min 4 s, against
-26 min 15 s in series. The function checks took about 5 minutes of it.
+26 min 15 s in series. The function checks took about 5 minutes of it. The
+same flow from commit 3f361a0 passed in 21 min 52 s, and from commit 975dd55
+in 24 min 54 s while r11's sign-off run shared the machine.

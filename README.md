@@ -83,8 +83,10 @@ Vt-swap and hold-buffer ECO (`flow/eco_vt.tcl`). That stage was added after
 r09, so r09 itself failed sign-off on one hold path (-2.6 ps at FF) and one
 clock leaf (62.0 ps of slew at TT), and r11 is r09's routed database taken
 through the new stage. No single clean-checkout run of the current files
-has been made; it would repeat r09 to the routed database, since the
-placement and tree of r09 repeated those of the main build byte for byte.
+has been made. Such a run should repeat r09 up to the routed database,
+because nothing before the final stage has changed since ef559ba and r09's
+placement and tree repeated those of the main build byte for byte, but
+that is not shown.
 
 Open, each with its figure in `signoff/pending` or runs/:
 
@@ -102,7 +104,8 @@ Open, each with its figure in `signoff/pending` or runs/:
   the aligner's pointer reset on a discard (the same change that an earlier
   session showed equal at the ports by its own induction, then numbered 101).
 - CI takes about 22 minutes, against an aim of 20 (the run from a clean
-  checkout of 3f361a0 passed in 21 min 52 s).
+  checkout of 3f361a0 passed in 21 min 52 s, and that of 975dd55 in 24 min
+  54 s with a sign-off run beside it).
 - The DRC deck ran on 52 of the die's 260 windows, as the sign-off command
   draws them; 52 more (`--seed 2`) were judged on the grid alone before
   routing (r09's record), and the rest were not judged.

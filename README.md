@@ -100,9 +100,9 @@ Open, each with its figure in `signoff/pending` or runs/:
   again in detailed routing (r07's record), so no delay cell was added.
 - Two mutants survive in the sign-off tool: 10, the ring's configuration
   word loaded every ring cycle (not visible at the ports at the bench's 10:1
-  clock ratio), and 102,
-  the aligner's pointer reset on a discard (the same change that an earlier
-  session showed equal at the ports by its own induction, then numbered 101).
+  clock ratio), and 102, the aligner's pointer reset on a discard (the same
+  change, then numbered 101, that a project induction proof had shown equal
+  at the ports; the tool's own proof does not settle it).
 - CI takes about 22 minutes, against an aim of 20 (the run from a clean
   checkout of 3f361a0 passed in 21 min 52 s, and that of 975dd55 in 24 min
   54 s with a sign-off run beside it).

@@ -12,8 +12,10 @@ GDS but no routing.
 Script
 ------
 
-``flow/eco_vt.tcl`` runs in the final report's hook, on the filled and
-routed database. It extracts the parasitics, reads them at both corners,
+In this run ``flow/eco_vt.tcl`` ran in the final report's hook, on the
+filled and routed database. (From r11 on it chooses its swaps in a session
+of its own, and the hook only applies them, because extraction in the hook
+re-encoded the wires.) It extracts the parasitics, reads them at both corners,
 moves every LVT cell on the setup paths under 5 ps at SS to SLVT, and then
 moves SLVT cells on the hold paths under 3 ps at FF back to LVT, undoing any
 such move that takes a setup path through the cell under 5 ps. The first

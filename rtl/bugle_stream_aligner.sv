@@ -69,7 +69,8 @@ module bugle_stream_aligner
     logic [15:0] delta_widths;
     logic [31:0] first_row;
     logic [5:0] value_width;
-    logic [7:0] value_width_triple;
+    // Three times the value width, bits 7:1 only: bit 0 is value_width[0].
+    logic [7:1] value_width_triple;
   } params_t;
 
   // PORT CAPTURE
@@ -516,7 +517,7 @@ module bugle_stream_aligner
       params_shift_q.delta_widths <= window_q[55:40];
       params_shift_q.first_row <= window_q[95:64];
       params_shift_q.value_width <= header_value_width;
-      params_shift_q.value_width_triple <= 8'(header_value_width) + {1'b0, header_value_width, 1'b0};
+      params_shift_q.value_width_triple <= 7'((8'(header_value_width) + {1'b0, header_value_width, 1'b0}) >> 1);
     end
   end
 
@@ -576,7 +577,7 @@ module bugle_stream_aligner
     case (check_count)
       3'd1: check_value_bits = 8'(params_shift_q.value_width);
       3'd2: check_value_bits = {1'b0, params_shift_q.value_width, 1'b0};
-      3'd3: check_value_bits = params_shift_q.value_width_triple;
+      3'd3: check_value_bits = {params_shift_q.value_width_triple, params_shift_q.value_width[0]};
       3'd4: check_value_bits = {params_shift_q.value_width, 2'b00};
       default: check_value_bits = 8'd0;
     endcase

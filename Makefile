@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: ci signoff views check-views clock-figures routed-picture synth outline floorplan place cts route finish early check-floorplan check-bit-slice paths picture clean-flow
+.PHONY: ci signoff views check-views clock-figures routed-picture synth outline floorplan place cts route finish early check-floorplan check-bit-slice check-bit-slice-fault paths picture clean-flow
 
 synth:
 	$(ORFS) synth
@@ -81,6 +81,15 @@ check-floorplan:
 check-bit-slice:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bit_slice_check.tcl ODB_FILE=$(RESULTS)/$(CHECK_ODB) \
 		RUN_LOG_NAME_STEM=3_8_bit_slice_check
+
+# The check must fail on a copy of the database with one register moved 2 um
+# and two bits of a column exchanged; this target passes only if it does.
+check-bit-slice-fault:
+	mkdir -p $(CHECKS_DIR)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/checks/bit_slice_fault.tcl ODB_FILE=$(RESULTS)/$(CHECK_ODB) \
+		FAULT_ODB=$(CHECKS_DIR)/bit_slice_fault.odb RUN_LOG_NAME_STEM=3_8_bit_slice_fault
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/bit_slice_check.tcl ODB_FILE=$(CHECKS_DIR)/bit_slice_fault.odb \
+		RUN_LOG_NAME_STEM=3_8_bit_slice_fault_check
 
 paths:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl ODB_FILE=$(RESULTS)/3_place.odb \

@@ -25,6 +25,7 @@ r12    analysis       --            --        --          --        --         -
 r13    global route   64,722        --        --          +8.0      0          --     --      r13_tree_hold_trial.rst
 r14    GDS, sign-off  65,843        +7.3      0           +0.8      0          0      12,345  r14_closing_run.rst
 r15    floorplan      --            --        --          --        --         --     --      r15_rtl_match.rst
+r16    floorplan      --            --        --          --        --         --     --      r16_rtl_duplicate_bit.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -78,7 +79,8 @@ route-stage repair's margin). r14 is ``make signoff`` from a clean checkout
 of 72ce154, which failed one sign-off check (``rtl``). r15 is no run of the
 flow past the floorplan: it repeats that check on the floorplan's netlist of
 the current RTL, of the RTL before the case 6 change, and of two netlists
-with one use each of the change's new register.
+with one use each of the change's new register. r16 repeats it on the RTL
+without the duplicate bit of ``value_width_triple`` (1e737ef), which passes.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

@@ -27,14 +27,22 @@ the first ring edge moved by the seed. We rebuilt the sign-off's mutant bench wi
 new testbench and ran it by hand with ``+signoff_mutant=10``:
 
 - all 12 bench runs, with the same outcome as the design: 11 pass, and the
-  ``errors`` run fails on ``framing_0`` in both, because this aligner still
-  takes the loads queued after a signature error;
+  ``errors`` run fails on ``framing_0`` in both, because the aligner of that
+  time still took the loads queued after a signature error (before the case
+  6 change);
 - ``ring``, ``reset_core`` and ``reset_ring`` over seeds 1 to 11 at 10.0,
   10.006, 10.37, 11.55, 13.1, 17.3 and 23.9 ns, 231 runs, all passing;
 - ``ring`` and ``reset_ring`` at ``clk`` periods of 2 to 5 ns against a
   10.37 ns ring, outside the specification. The mutant passes at all four
   periods. At 5 ns the design itself fails the ``clear`` bound, which holds
   only while a round's core side fits inside one ring cycle.
+
+On the sources of 1e737ef (the case 6 rule in place) the sign-off's mutant
+bench was rebuilt by ``signoff run --only mutants,coverage`` and run again by
+hand with ``+signoff_mutant=10``: all 12 bench runs pass, ``errors`` too, and
+so do ``ring``, ``reset_core`` and ``reset_ring`` over the same 11 seeds and
+seven ring periods (231 runs). The check itself again lists the mutant as a
+survivor.
 
 Argument
 ~~~~~~~~
@@ -67,7 +75,7 @@ the mutant listed as a survivor.
 Aligner pointer reset on a discard
 ----------------------------------
 
-    rtl/bugle_stream_aligner.sv:219: 'in_discard | (in_groups & discard_hit)'
+    rtl/bugle_stream_aligner.sv:227: 'in_discard | (in_groups & discard_hit)'
     stuck at 0 as the condition of '(in_discard | (in_groups & discard_hit))
     ? 5'd0 :', in the logic of u_aligner.pointer_next
 
@@ -80,7 +88,11 @@ Runs
 All 12 bench runs with ``+signoff_mutant=102`` in the same rebuilt mutant
 bench give the design's outcome (11 pass, ``errors`` fails on ``framing_0``
 in both). The ``errors`` run covers every header fault, group faults and
-the discards that follow them.
+the discards that follow them. On the sources of 1e737ef, where a signature
+error sends every later header to the discard state until a core reset, all
+12 runs pass with the mutant as they do without it. The argument below was
+read again for that change: a block discarded after a loss of framing takes
+the same discard state as any other, so it holds unchanged.
 
 Argument
 ~~~~~~~~

@@ -54,9 +54,13 @@ def pending_keys():
 PENDING = pending_keys()
 
 
+open_keys = set()
+
+
 def fail(message, key=None):
     if key in PENDING:
         open_items.append(message)
+        open_keys.add(key)
         print(f"OPEN {message} (signoff/pending: {key})")
         return
     failures.append(message)
@@ -285,7 +289,18 @@ def check_regions(block, lanes, density):
     # A lane with a neighbour to its east in the same row keeps its row segment up
     # to that neighbour's dictionary. The east lane of each row has no free row
     # west of the rows' east edge, so its multiplier stands east of the rows.
-    regions = [(west_region, west_units)]
+    regions = [(west_region, ("u_aligner",))]
+
+    # Extractor
+    # It has no pins. It takes the aligner's groups at the strip's east edge and
+    # feeds the decoders at the west end of the band, so its region is the
+    # south-west corner that the macro rows leave to the west units: west of the
+    # south row and south of the north row. It shares the strip's southern part,
+    # which is why the strip is sized for both units.
+    corner_east = min(min(halo_box(lanes[lane]["dict"])[0], halo_box(lanes[lane]["xwin"])[0])
+                      for lane in south_row)
+    corner_region = Region("south-west corner", west, corner_east, south, band[1])
+    regions.append((corner_region, ("u_extractor",)))
     segment_east = {}
     for row, upper in ((north_row, True), (south_row, False)):
         row_south, row_north = (band[1], north) if upper else (south, band[0])
@@ -547,6 +562,10 @@ check_regions(block, lanes, float(settings["PLACE_DENSITY"]))
 check_pins(block, lanes)
 check_scan(block)
 check_layers(block, settings)
+
+# A row of signoff/pending whose item passed must be removed.
+for key in sorted((PENDING & set(REGION_KEYS.values())) - open_keys):
+    fail(f"signoff/pending lists {key}, which passed")
 
 if failures:
     print(f"Floorplan check FAILED with {len(failures)} faults")

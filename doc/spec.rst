@@ -487,6 +487,8 @@ of width. The figures below are from the placed database of run r11.
 units                region                                area um2   derived size
 ===================  ====================================  =========  ==========================
 aligner, extractor   west strip over the ``mat_`` pins     1742, 380  52.2 um wide
+extractor            south-west corner, west of the south   380        74.0 x 73.6 um
+                     row and south of the north row
 lane 0 multiplier    north row, west of lane 1's           489        18.9 um of 44.6 um free
                      dictionary
 lane 1, 2            east of the rows, in the lane's half  488 each   13.9 um of 55.2 um
@@ -503,8 +505,15 @@ The regions are set for these reasons:
   not the core's. The two units need 2,122 / (74.3 x 0.60) = 47.6 um of that
   height. The north row takes the strip's upper part east of 31.1 um, so the
   strip ends 52.2 um from the core edge, at x 54.4 um.
-- The extractor takes the aligned groups from the aligner and feeds the
-  decoders at the west end of the band, so it shares the west strip.
+- The extractor has no pins. It takes the aligned groups at the strip's east
+  edge and feeds the decoders at the west end of the band, so its region is
+  the south-west corner that the macro rows leave to the west units: west of
+  the south row's halo (x 76.1 um) and south of the north row's (y 75.7 um).
+  It shares the strip's southern part, so the strip is still sized for both
+  units. Up to r14 its region was the west strip alone; it was placed in the
+  band's mouth, between the aligner and the decoders, in every run (74.3% of
+  its cells east of the strip at r11, 74.7% at r14), which follows the data
+  flow better, and the region now says so.
 - Lane 0's multiplier takes its operands from the registers in its own
   channel, so it stays in its part of the north row (the north-west corner,
   the channel and the gap to lane 1), which is 44.6 um of free row width
@@ -525,16 +534,18 @@ Global placement stops at 10% overflow, and detailed placement moves that
 share of the cells to the nearest free site. Up to 10% of a unit's cells may
 therefore stand outside its region.
 
-On r11 two units stand outside by more than that:
+On r11 two units stood outside by more than that:
 
-- 74.4% of the extractor's cells are east of the west strip. The extractor is
-  placed in the band's mouth between the aligner and the decoders, as the data
-  flow asks, but at about half the placement density, over x 49 to 70 um.
+- 74.4% of the extractor's cells were east of the west strip, in the band's
+  mouth between the aligner and the decoders, at about half the placement
+  density, over x 49 to 70 um. The south-west corner above holds them: on
+  the placed database of r17 none of its cells stands outside it.
 - 26.0% of the FIFO's cells are west of the east strip. The FIFO is placed
   over 80 um of the core's height (y 28 to 108 um) instead of all of it, so it
-  is about 31 um wide.
+  is about 31 um wide. This stays an open item.
 
-Both stay open items. The other units are within the tolerance:
+The table gives r11's figures against the regions of that time. The other
+units were within the tolerance:
 
 =====================  ==================  =============
 unit                   centroid x, y (um)  outside

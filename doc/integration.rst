@@ -253,8 +253,17 @@ check passed``. The routed database of r11 gives:
    Bit-slice check passed
 
 A fault prints a ``FAIL`` line, and the check exits with status 1, so make
-fails. On a copy of r11 with ``window_q[100]`` moved 2 um east and bits 40
-and 41 of ``shift_q.0`` exchanged, it printed:
+fails. ``checks/bit_slice_fault.tcl`` writes a copy of a database with
+``window_q[100]`` moved 2 um east and bits 40 and 41 of ``shift_q.0``
+exchanged, and
+
+.. code-block:: text
+
+   make check-bit-slice-fault CHECK_ODB=3_place.odb
+
+writes that copy to ``build/checks/bit_slice_fault.odb``, runs the check on
+it, and passes only if the check fails. On the placed database of r17 (the
+closing run of 1e737ef) the check printed on the copy:
 
 .. code-block:: text
 

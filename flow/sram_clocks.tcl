@@ -18,8 +18,11 @@ namespace eval bugle {
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin joins the leaf net of the nearest ungated register of its
-# own clock, which is one of its lane's address or read-data registers in the
-# channel beside it.
+# own clock among its lane's gather registers (the address and read-data
+# registers in the channel beside it), and no two SRAMs share a leaf. In r17
+# the nearest register of any unit was a multiplier register in lane 0's
+# channel, both of the lane's SRAMs joined its leaf, and that leaf's slew
+# passed the limit at TT.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -40,17 +43,26 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  lappend leaves [list $x $y $net]
+  lappend leaves [list $x $y $net [$inst getName]]
 }
+set used_leaves {}
 
 foreach entry $::sram_clock_pins {
   lassign $entry pin root_name
   set root [$block findNet $root_name]
   lassign [$pin getAvgXY] found pin_x pin_y
+  set sram [[$pin getInst] getName]
+  set gather [string range $sram 0 [expr {[string first u_gather/ $sram] + [string length u_gather/] - 1}]]
+  if {![string match *u_gather/ $gather]} {
+    utl::error FLW 925 "SRAM $sram is not in a lane's gather unit."
+  }
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
-    lassign $leaf x y net
+    lassign $leaf x y net name
+    if {[string first $gather $name] != 0 || [lsearch -exact $used_leaves [$net getName]] >= 0} {
+      continue
+    }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance && [bugle::buffered_from $net $root]} {
       set best_distance $distance
@@ -61,6 +73,7 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 923 "No register leaf of $root_name near SRAM [[$pin getInst] getName]."
   }
   $pin connect $best
+  lappend used_leaves [$best getName]
   utl::info FLW 924 "[[$pin getInst] getName] clocked from [$best getName],\
     [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away."
 }

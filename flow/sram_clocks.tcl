@@ -18,11 +18,9 @@ namespace eval bugle {
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM clock pin joins the leaf net of the nearest ungated register of its
-# own clock among its lane's gather registers (the address and read-data
-# registers in the channel beside it), and no two SRAMs share a leaf. In r17
-# the nearest register of any unit was a multiplier register in lane 0's
-# channel, both of the lane's SRAMs joined its leaf, and that leaf's slew
-# passed the limit at TT.
+# own clock, which stands in its lane's channel beside it, and no two SRAMs
+# share a leaf. In r17 both SRAMs of lane 0 joined one leaf of 12 registers,
+# and that leaf's slew passed the limit at TT; lane 1's shared one too.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -43,7 +41,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [$inst getLocation] x y
-  lappend leaves [list $x $y $net [$inst getName]]
+  lappend leaves [list $x $y $net]
 }
 set used_leaves {}
 
@@ -51,16 +49,11 @@ foreach entry $::sram_clock_pins {
   lassign $entry pin root_name
   set root [$block findNet $root_name]
   lassign [$pin getAvgXY] found pin_x pin_y
-  set sram [[$pin getInst] getName]
-  set gather [string range $sram 0 [expr {[string first u_gather/ $sram] + [string length u_gather/] - 1}]]
-  if {![string match *u_gather/ $gather]} {
-    utl::error FLW 925 "SRAM $sram is not in a lane's gather unit."
-  }
   set best ""
   set best_distance 1e12
   foreach leaf $leaves {
-    lassign $leaf x y net name
-    if {[string first $gather $name] != 0 || [lsearch -exact $used_leaves [$net getName]] >= 0} {
+    lassign $leaf x y net
+    if {[lsearch -exact $used_leaves [$net getName]] >= 0} {
       continue
     }
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]

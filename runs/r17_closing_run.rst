@@ -27,9 +27,26 @@ registers, 8.5 and 5.9 um away, and lane 1's two SRAMs likewise shared
 left the first at 62.7 ps. The specification has each SRAM joined to a
 register of its own lane's channel; the script did not keep to that.
 
-Fix (b71e868): each SRAM joins the nearest leaf of its own lane's gather
-registers, and no two SRAMs share a leaf. It is judged by the next clean
-run, r18.
+Two fixes were tried by building the tree again on r17's placed database
+(``do-cts``, about two minutes each) and reading the leaves' slews at SS
+with placement parasitics:
+
+=============================================  ==================  ===========================
+SRAM clock pins join                           SRAM pin to leaf    leaves 226, 235 at SS
+=============================================  ==================  ===========================
+the nearest register's leaf (r17)              2.1 to 8.5 um       80.8, 80.9 ps (both shared)
+the nearest leaf of the lane's gather unit,    16.4 to 31.8 um     not read
+one SRAM a leaf (b71e868)
+the nearest leaf that no other SRAM has        2.1 to 15.2 um      51.0, 52.2 ps
+joined (5c90a12)
+=============================================  ==================  ===========================
+
+The gather unit's registers stand far from the SRAM clock pins, so that
+version was taken back before any run; the nearest register is in the
+lane's channel, as the specification says, and was a multiplier register
+only because lane 0's multiplier shares that channel. With one SRAM a leaf
+the worst register clock slew at SS with placement parasitics is 52.2 ps,
+against 80.9 ps in r17. The closing run r18 takes 5c90a12.
 
 Figures
 -------

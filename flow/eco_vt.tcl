@@ -196,6 +196,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # The hook is sourced inside a procedure, so what the procedures below share
 # is global.
 set ::eco_hold_twins {BUFx2 HB2xp67 BUFx3 HB3xp67 BUFx4 HB4xp67}
+# A hold buffer drives far less than the buffer it replaces, so a swap stands
+# only if every pin of its output net stays within 90% of the Liberty's 320 ps
+# transition limit at SS; the 10% covers the gap between this session's
+# extraction and sign-off's. In r18 an unchecked swap left an SRAM write-data
+# net of lanes 0 and 1 at 399 ps.
+set ::eco_max_slew 288
 set ::eco_enclosure {9 11}
 set ::eco_spacing 18
 
@@ -373,6 +379,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       }
       eco_replace $inst $twin
       set outputs [get_pins -of_objects $inst -filter "direction == output"]
+      set slew 0
+      foreach pin [concat $outputs [get_pins -of_objects [get_nets -of_objects $outputs] -filter "direction == input"]] {
+        set pin_slew [get_property $pin slew_max]
+        if {$pin_slew ne "" && $pin_slew > $slew} {
+          set slew $pin_slew
+        }
+      }
+      if {$slew > $::eco_max_slew} {
+        eco_replace $inst $master
+        lappend eco_kept $name
+        continue
+      }
       set through [find_timing_paths -path_delay max -scenes slow -through $outputs]
       if {[llength $through] && [get_property [lindex $through 0] slack] < $eco_setup_margin} {
         eco_replace $inst $master

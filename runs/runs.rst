@@ -27,6 +27,7 @@ r14    GDS, sign-off  65,843        +7.3      0           +0.8      0          0
 r15    floorplan      --            --        --          --        --         --     --      r15_rtl_match.rst
 r16    floorplan      --            --        --          --        --         --     --      r16_rtl_duplicate_bit.rst
 r17    GDS, sign-off  65,645        +8.6      0           +1.3      0          0      12,331  r17_closing_run.rst
+r18    GDS, sign-off  65,553        +17.0     0           +2.1      0          0      12,324  r18_closing_run.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -84,6 +85,8 @@ with one use each of the change's new register. r16 repeats it on the RTL
 without the duplicate bit of ``value_width_triple`` (1e737ef), which passes.
 r17 is ``make signoff`` from a clean checkout of 1e737ef, which failed one
 sign-off check (``clocks``, a leaf that two SRAMs had joined).
+r18 is ``make signoff`` from a clean checkout of 5c90a12, which failed one
+sign-off check (``electrical``, a hold buffer swapped onto a long net).
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

@@ -28,6 +28,7 @@ r15    floorplan      --            --        --          --        --         -
 r16    floorplan      --            --        --          --        --         --     --      r16_rtl_duplicate_bit.rst
 r17    GDS, sign-off  65,645        +8.6      0           +1.3      0          0      12,331  r17_closing_run.rst
 r18    GDS, sign-off  65,553        +17.0     0           +2.1      0          0      12,324  r18_closing_run.rst
+r19    ECO, sign-off  65,553        +17.0     0           +2.1      0          0      12,324  r19_eco_signoff.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -87,6 +88,8 @@ r17 is ``make signoff`` from a clean checkout of 1e737ef, which failed one
 sign-off check (``clocks``, a leaf that two SRAMs had joined).
 r18 is ``make signoff`` from a clean checkout of 5c90a12, which failed one
 sign-off check (``electrical``, a hold buffer swapped onto a long net).
+r19 takes r18's routed database through the corrected ECO of 4fe775a and
+everything after it, and passed sign-off; it is not a clean run.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

@@ -15,63 +15,69 @@ M4 orange, M5 red, M6 purple, M7 black): the aligner at the west edge, the
 north SRAM row with lanes 0 and 1, lane 2 under lane 1 in the south row, and
 the multipliers, tree, accumulator and result FIFO to the east. The
 placement of the same run, with a legend of its units, is in
-`runs/bugle_spmv_place.png`.
+`runs/bugle_spmv_place.png`. Later runs keep the same floorplan and
+placement regions.
 
-**Status: not signed off. `make signoff` from a clean checkout of commit
-72ce154 (run r14) gave `SIGNOFF FAIL`, with 28 checks passed and one
-failed, `rtl`** (813 of 10,165 registers whose next states were not proved
-equal to the RTL's; the bench on both netlists and the netlist equivalence
-passed). Every project check passed on the same database, with the
-floorplan check's two region items open. Commits after 72ce154 change
-comments, documents, records and the placement picture only. The last
-`SIGNOFF PASS` was r11, on r09's routed database of the RTL before the
-change for review case 6.
+**Status: not signed off.** The last clean `make signoff`, r18 (commit
+5c90a12, 1 h 41 min), gave `SIGNOFF FAIL` with 28 checks passed and one
+failed, `electrical` (one net at 399 ps of transition at SS against 320 ps,
+left by an ECO hold-buffer swap); every project check passed on the same
+database, with the floorplan check's result FIFO item open. Run r19 took
+r18's routed database through the corrected ECO of 4fe775a (the finish
+stage and all after it again, not a clean run) and gave `SIGNOFF PASS`, 29
+checks, with every project check passing and the result FIFO's region item
+open in `signoff/pending` (`runs/r19_eco_signoff.rst`).
+No release is cut: it waits for a clean `make signoff` that passes with
+nothing open.
 
 **RTL freeze.** The RTL was frozen at commit 757f203 (three lanes), with the
 outline fixed at RTL freeze: core 186.624 x 116.640 um (432 rows, 1.6:1) and
 die 190.944 x 120.960 um, sized for 54% utilization from the first
-three-lane synthesis. It has changed once since, in commit 56e358e, for case
+three-lane synthesis. It has changed twice since: in commit 56e358e, for case
 6 of the design review (a signature error now ends the stream until a core
-reset). A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+reset), and in commit 1e737ef, which stores three times the value width
+without its bit 0 (a copy of `value_width[0]`), the cause of the RTL
+comparison's failure after the case 6 change (records r15, r16). A later RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.
 
 ## Targets and results
 
-Figures come from run r14, `make signoff` from a clean checkout of commit
-72ce154, unless the source says otherwise. Power, IR drop and paths through
+Figures come from run r18, `make signoff` from a clean checkout of commit
+5c90a12, unless the source says otherwise. Power, IR drop and paths through
 the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | lanes | 3 to 5, set from the first synthesis | 3 | r06 |
 | SRAM macros | a private x window and dictionary a lane | 6 | floorplan check |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +7.3 ps worst setup slack (func, SS), extracted | r14 sign-off slack |
-| setup and hold, every mode and corner | no negative slack | all 42 items pass; worst hold +0.8 ps (FF, a ring shift link) | r14 sign-off slack |
-| port budgets, drivers, loads, exceptions | as the specification | sdc, constrained, exceptions pass | r14 sign-off |
-| port registers near the mean arrival | 5% of the period or 30 ps | 42.8 ps (sign-off); 35.9 ps at SS, 25.2 ps at FF (own) | r14 clocks, clock figures |
-| clock slew at typical | 60 ps | 56.8 ps | r14 clocks, clock figures |
-| insertion delay | | 147 to 320 ps at SS, median 277 ps | r14 clock figures |
-| slew, capacitance, fanout, port buffers | as Liberty and the SDC | pass | r14 electrical |
-| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 999 a lane, 2,998 at 3 lanes (3.0 G nonzeros/s at 1.0 GHz) | r14 bench, goals |
-| x window reload | 256 cycles or fewer | 256 | r14 bench, goals |
-| testbench on RTL and netlists | every run passes | 12 of 12 on RTL; gate simulation 24 of 24 | r14 bench, gatesim |
-| coverage | 90% lines and branches | 99.4% lines, 99.1% branches | r14 coverage |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught, one more of each proved equivalent by the tool | r14 mutants |
-| equivalence, structure, crossings | pass | pass | r14 sign-off |
-| RTL match | pass | **fail**: 813 of 10,165 registers not proved | r14 rtl |
-| placed cells | about 50,000 (ceiling 100,000) | 65,843 routed | r14 |
-| outline | core 1.6:1 at 54%, wide east to west | core 186.624 x 116.640 um, 54.1% at the floorplan, 56.7% routed (cells and macros) | r06, r14 clock figures |
-| SLVT share | at most 25% of cells | 12.1% | r14 clock figures |
-| layers | signals to M7, M8 and M9 power only | signals M2 to M7; routing check passes | r14 routing, floorplan check |
-| bit-sliced registers | within 1 um of their sites, in bit order | 1,124 registers in 8 columns, 0.000 um worst, routed | r14 bit-slice check |
-| scan | full scan, chains per clock domain | 7 chains of 1,400 or 1,401 flops on `clk`, 1 on `ring_clk`; shift simulation passes | r14 floorplan check, scan-sim |
-| four-state simulation | no control output unknown after reset | none in 500 cycles; one block runs | r14 four-state |
-| static IR drop | 3% per rail | 0.84% (5.9 mV) at 59.7 mW | r14 ir, power |
-| routing, antennas | no violation | 0 router violations, routing check passes; ASAP7 has no antenna rules | r14 routing |
-| DRC | as the kit's stock blocks | no marker of a judged rule in 52 of 260 windows | r14 drc |
-| LVS | as the kit's stock blocks | pass (metal traced to cell pins) | r14 lvs |
-| unit regions | each unit in the region its area and data flow give, 10% outside at most | 6 units within; extractor 74.7% and FIFO 28.5% outside, open | r14 floorplan check |
-| hand-off views | read back in a parent | pass at SS and FF; Liberty arcs scalar (tool) | r14 views check |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +17.0 ps worst setup slack (func, SS), extracted | r18 sign-off slack |
+| setup and hold, every mode and corner | no negative slack | all 42 items pass; worst hold +2.1 ps (FF) | r18 sign-off slack |
+| port budgets, drivers, loads, exceptions | as the specification | sdc, constrained, exceptions pass | r18 sign-off |
+| port registers near the mean arrival | 5% of the period or 30 ps | 42.6 ps (sign-off); 44.4 ps at SS, 36.0 ps at FF (own, worst from the mean) | r18 clocks, clock figures |
+| clock slew at typical | 60 ps | 45.4 ps | r18 clocks, clock figures |
+| insertion delay | | 162 to 330 ps at SS, median 281 ps | r18 clock figures |
+| slew, capacitance, fanout, port buffers | as Liberty and the SDC | **fail**: 1 pin at 399 ps against 320 ps at SS; 13 of 13 pass in r19 after the ECO fix of 4fe775a | r18 electrical |
+| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 999 a lane, 2,998 at 3 lanes (3.0 G nonzeros/s at 1.0 GHz) | r18 bench, goals |
+| x window reload | 256 cycles or fewer | 256 | r18 bench, goals |
+| testbench on RTL and netlists | every run passes | 12 of 12 on RTL; gate simulation 24 of 24 | r18 bench, gatesim |
+| coverage | 90% lines and branches | 99.4% lines, 99.1% branches | r18 coverage |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught | r18 mutants |
+| equivalence, structure, crossings | pass | pass | r18 sign-off |
+| RTL match | pass | pass, 6 of 6 items | r18 rtl |
+| placed cells | about 50,000 (ceiling 100,000) | 65,553 routed | r18 |
+| outline | core 1.6:1 at 54%, wide east to west | core 186.624 x 116.640 um, 54.1% at the floorplan, 56.6% routed (cells and macros) | r06, r18 clock figures |
+| SLVT share | at most 25% of cells | 12.9% | r18 clock figures |
+| layers | signals to M7, M8 and M9 power only | signals M2 to M7; routing check passes | r18 routing, floorplan check |
+| bit-sliced registers | within 1 um of their sites, in bit order | 1,124 registers in 8 columns, routed; the check fails on a scripted fault copy | r18 bit-slice check, r17 fault copy |
+| scan | full scan, chains per clock domain | 7 chains of 1,400 or 1,401 flops on `clk`, 1 of 223 on `ring_clk`; shift simulation passes | r18 floorplan check, scan-sim |
+| four-state simulation | no control output unknown after reset | passes | r18 four-state |
+| static IR drop | 3% per rail | 1.05% (7.3 mV) at 59.7 mW | r18 ir, power |
+| routing, antennas | no violation | 0 router violations, routing check passes; ASAP7 has no antenna rules | r18 routing |
+| DRC | as the kit's stock blocks | no marker of a judged rule in 52 of 260 windows | r18 drc |
+| LVS | as the kit's stock blocks | pass (metal traced to cell pins) | r18 lvs |
+| unit regions | each unit in the region its area and data flow give, 10% outside at most | 7 units within (the extractor 0.0% outside its south-west corner); result FIFO 30.0% outside, open | r18 floorplan check |
+| hand-off views | read back in a parent | pass at SS and FF; Liberty arcs scalar (tool) | r18 views check |
 
 ## What is closed and what is open
 
@@ -80,43 +86,46 @@ with the rule for review case 6; the testbench, coverage and mutants;
 constraints for both modes; the flow to GDS with the project's floorplan,
 pin, power-grid, bit-slice, scan, clock-tree, ECO and final-report scripts;
 the hand-off views and their read-back check; the shift and four-state
-simulations; CI. Run r14, `make signoff` from a clean checkout of 72ce154 in
-one go (3 h 45 min), passed every check but `rtl`, and every project script.
+simulations; CI (593 s at the last landing, under the 20-minute aim). The
+RTL comparison passes since 1e737ef (r17, r18), the clock slew at typical
+since 5c90a12 (r18, 45.4 ps), and the extractor's region since b454f0e
+(0.0% outside its corner in r18).
 
 Open, each with its figure in `signoff/pending` or runs/:
 
-- RTL match (r14): 813 of 10,165 registers' next states were not proved
-  equal to the RTL, with 96 RTL and 41 netlist registers unmatched, in the
-  accumulator, extractor, index decoder and aligner; 24 points were
-  undecided. The netlist equivalence with the synthesized netlist passed, as
-  did the bench on both netlists. r09 and r11, of the RTL before the case 6
-  change, passed this check. r15 repeats the failure on the floorplan's
-  netlist in four minutes, passes it on the RTL before the change, and
-  passes it with either of the change's two uses of `framing_lost_q` alone;
-  whether the two together show a real mismatch or a pairing the comparison
-  can't make is not yet known (`runs/r15_rtl_match.rst`).
-- Unit regions: the extractor (74.7% of its cells) and the result FIFO
-  (28.5%) stand outside the regions that the specification's floorplan
-  gives them (r14 floorplan check). One re-derivation of the regions was
-  made, not the three attempts that would close the item by its own terms.
-- Hold margin is thin: +0.8 ps at FF on a ring shift link after the ECO's
-  27 swaps, from -4.0 ps at its start under the flow's constraints (r14).
+- No clean `make signoff` has passed. r18 failed `electrical` alone. r19, r18's routed database
+  through the corrected ECO of 4fe775a, gave `SIGNOFF PASS`, but it is not a
+  clean run; the next clean `make signoff` of the current files is the
+  closing run.
+- Unit regions: the result FIFO stands 30.0% outside its east strip (r18
+  floorplan check), spread over 80 um of the core height; the specification
+  region and the placement have not been brought together. Two attempts
+  were made (the re-derivation of 3642433 and the extractor's corner of
+  b454f0e, which closed the other item), not three for this unit.
+- Hold before the ECO is not met: -4.4 ps at FF by the flow's extraction in
+  r18, +2.1 ps at sign-off after the ECO's swaps.
 - Two mutants survive in the sign-off tool: 10, the ring's configuration
   word loaded every ring cycle, argued equal at the ports within the
-  specification's clocks in `doc/mutants.rst`, and 102, the aligner's
-  pointer reset on a discard, written down there as equal at the ports.
-- Detailed routing took 2 h 30 min at eight threads and 22.9 GB, from
-  19,043 violations after its first pass, most on M2 in the result FIFO and
-  the aligner strip (r14); no layer-adjustment trial was run.
-- CI takes about 22 minutes, against an aim of 20.
+  specification's clocks in `doc/mutants.rst`, with no test that kills it,
+  and 102, the aligner's pointer reset on a discard, written down there as
+  equal at the ports.
+- Detailed routing starts from about 19,600 violations after its first pass
+  (r18, 57 min on eight threads, 22.7 GB); no layer-adjustment trial was
+  run.
 - The DRC deck ran on 52 of the die's 260 windows, as the sign-off command
-  draws them; the rest were not judged at r14.
+  draws them; the rest were not judged.
+- The IR figure: the flow's final report and sign-off use different
+  sources, currents and corners (record r12); the two figures were not
+  brought into line.
 - The hand-off views are built by `make views` and read back by `make
-  check-views` (both corners pass at r14), but are not committed and have no
+  check-views` (both corners pass at r18), but are not committed and have no
   `[[rebuilt]]` entry, since they must come from a passing closing run. The
   Liberty arcs are scalar: `write_timing_model` writes no slew tables
   (`doc/integration.rst`).
-- No release is cut: it waits for a clean `make signoff` that passes.
+- Review rows T2 (a lost `xld_tlast` merges loads) and T12 (`LANES` not
+  readable on the ring) stay open, as known limitations in the integration
+  notes.
+- No release is cut.
 
 ## Documents
 
@@ -147,9 +156,9 @@ generator, the four-state Icarus simulation of the RTL,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan, scan and bit-slice checks.
 
-The whole sign-off, which took 3 h 29 min from a clean checkout on this
-machine (r09; detailed routing alone took 2 h 16 min on eight threads and
-22 GB):
+The whole sign-off, which took 1 h 41 min from a clean checkout on this
+machine (r18; detailed routing alone took 57 min on eight threads and
+22.7 GB):
 
     make signoff
 
@@ -171,7 +180,9 @@ moves.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make finish`, `make views`, `make early`,
-`make check-floorplan`, `make check-bit-slice`, `make clock-figures`,
+`make check-floorplan`, `make check-bit-slice`, `make check-bit-slice-fault`
+(passes only if the bit-slice check fails on a scripted fault copy),
+`make clock-figures`,
 `make scan-sim`, `make four-state`, `make picture`,
 `make routed-picture`. The checks take `CHECK_ODB=6_final.odb` (and
 `CHECK_SPEF`) or `SCAN_ODB=6_final.odb` to read the routed database.

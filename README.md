@@ -15,8 +15,7 @@ M4 orange, M5 red, M6 purple, M7 black): the aligner at the west edge, the
 north SRAM row with lanes 0 and 1, lane 2 under lane 1 in the south row, and
 the multipliers, tree, accumulator and result FIFO to the east. The
 placement of the same run, with a legend of its units, is in
-`runs/bugle_spmv_place.png`. Later runs keep the same floorplan and
-placement regions.
+`runs/bugle_spmv_place.png`. Later runs keep the same floorplan.
 
 **Status: not signed off.** The last clean `make signoff`, r18 (commit
 5c90a12, 1 h 41 min), gave `SIGNOFF FAIL` with 28 checks passed and one

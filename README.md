@@ -10,12 +10,12 @@ additions and returns one (row index, FP32 sum) result per row.
 
 ![Routed layout](runs/bugle_spmv_routed.png)
 
-The picture is the routed macro of run r14, M2 to M7 only (M2 blue, M3 green,
+The picture is the routed macro of run r19 (r18's route after the corrected ECO), M2 to M7 only (M2 blue, M3 green,
 M4 orange, M5 red, M6 purple, M7 black): the aligner at the west edge, the
 north SRAM row with lanes 0 and 1, lane 2 under lane 1 in the south row, and
 the multipliers, tree, accumulator and result FIFO to the east. The
-placement of the same run, with a legend of its units, is in
-`runs/bugle_spmv_place.png`. Later runs keep the same floorplan.
+placement of the same run (r18's, which r17's repeated), with a legend of
+its units, is in `runs/bugle_spmv_place.png`.
 
 **Status: not signed off.** The last clean `make signoff`, r18 (commit
 5c90a12, 1 h 41 min), gave `SIGNOFF FAIL` with 28 checks passed and one

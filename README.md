@@ -92,15 +92,15 @@ since 5c90a12 (r18, 45.4 ps), and the extractor's region since b454f0e
 
 Open, each with its figure in `signoff/pending` or runs/:
 
-- No clean `make signoff` has passed. r18 failed `electrical` alone. r19, r18's routed database
-  through the corrected ECO of 4fe775a, gave `SIGNOFF PASS`, but it is not a
-  clean run; the next clean `make signoff` of the current files is the
-  closing run.
+- No clean `make signoff` has passed. r18 failed `electrical` alone. r19,
+  r18's routed database through the corrected ECO of 4fe775a, gave
+  `SIGNOFF PASS`, but it is not a clean run; the next clean `make signoff`
+  of the current files is the closing run.
 - Unit regions: the result FIFO stands 30.0% outside its east strip (r18
   floorplan check), spread over 80 um of the core height; the specification
-  region and the placement have not been brought together. Two attempts
-  were made (the re-derivation of 3642433 and the extractor's corner of
-  b454f0e, which closed the other item), not three for this unit.
+  region and the placement have not been brought together. One attempt
+  was made for this unit (the re-derivation of 3642433), not three; the
+  extractor's item was closed by b454f0e.
 - Hold before the ECO is not met: -4.4 ps at FF by the flow's extraction in
   r18, +2.1 ps at sign-off after the ECO's swaps.
 - Two mutants survive in the sign-off tool: 10, the ring's configuration

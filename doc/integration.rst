@@ -22,7 +22,11 @@ arrive in the plane of the pin's layer.
 pins              edge    layer  placement
 ================  ======  =====  =========================================
 ``mat_``          west    M4     bit order from south to north, centred
-``res_``          east    M4     centred
+``res_``          east    M4     bit order from south to north, six rows
+                                 (1.62 um) apart on the nearest track,
+                                 centred; ``res_tvalid``,
+                                 ``res_tlast``, ``res_tready`` between bits
+                                 31 and 32
 ``xld_``          north   M5     in the 10 um gap between lanes 0 and 1
 ``clk``,          south   M5     below the gap between lanes 0 and 1
 resets,
@@ -152,14 +156,18 @@ Bit-sliced registers
 
 The aligner's window, shifter-stage and aligned-group registers, and the
 tree's operand registers, are placed by script in bit-ordered columns, one
-register a row. ``flow/bit_slice.tcl`` places them before global placement,
+register a row; the result FIFO's storage and output registers in columns of
+one register a band of six rows, bit i in the band of the i-th ``res_tdata``
+pin. ``flow/bit_slice.tcl`` places them before global placement,
 and ``flow/bit_slice_check.tcl`` checks on any later database that they are
 still there. Both work only on a database of this block.
 
 Placement script
 ~~~~~~~~~~~~~~~~
 
-The flow runs the script as ``PRE_GLOBAL_PLACE_TCL`` on the block that global
+The flow runs the script from ``flow/place_setup.tcl``, its
+``PRE_GLOBAL_PLACE_TCL``, which then makes the partial blockages of
+``flow/band_blockage.tcl``, on the block that global
 placement has loaded (``3_2_place_iop.odb``), after the macros, taps and pins
 are placed. It has no ``read_db`` or ``write_db`` of its own, and its result
 is written with ``3_3_place_gp.odb``. It needs ``FLOW_DIR`` (set by the
@@ -180,11 +188,15 @@ name                        columns
 ``u_aligner/group_q[i]``    ``group_q`` (bits 0 to 191)
 ``u_tree/operand_q[i]``     ``operand_q.N``, 32 bits for each lane N (a
                             two-index name is read as word and bit)
+``u_result/g_entry[e]``     ``result_entry.e``, the 64 bits of entry e
+``.data_q[i]``
+``u_result/res_tdata[i]``   ``res_tdata``, the 64 output registers
 ==========================  ===================================================
 
 The aligner's columns start on the row 128 below the middle row (row 88 on
 this core), so they face the ``mat_tdata`` pins. The operand columns stand
-east of the macro rows, in their lane's half of the band. Each column is moved
+east of the macro rows, in their lane's half of the band. The FIFO's columns
+find their bands from the ``res_tdata`` pins' positions in the database. Each column is moved
 east from its nominal x to the first site that is free in all of its rows.
 Every register is set FIRM in its row's orientation and is given four
 properties: ``bit_slice_column``, ``bit_slice_bit``, ``bit_slice_x`` and

@@ -528,7 +528,8 @@ The regions are set for these reasons:
   shares that centre region. Together with the lanes 1 and 2 multipliers they
   need 3,396 um2 of the region's 4,953 um2 at 0.60.
 - The result FIFO drives the ``res_`` pins, so it takes the east strip, which
-  is 1,411 / 70.0 = 20.2 um wide.
+  is 1,411 / 70.0 = 20.2 um wide. It only fits the strip if it fills the
+  strip's whole height, so it is placed as a bit-sliced register file (below).
 
 Global placement stops at 10% overflow, and detailed placement moves that
 share of the cells to the nearest free site. Up to 10% of a unit's cells may
@@ -540,9 +541,10 @@ On r11 two units stood outside by more than that:
   mouth between the aligner and the decoders, at about half the placement
   density, over x 49 to 70 um. The south-west corner above holds them: on
   the placed database of r17 none of its cells stands outside it.
-- 26.0% of the FIFO's cells are west of the east strip. The FIFO is placed
-  over 80 um of the core's height (y 28 to 108 um) instead of all of it, so it
-  is about 31 um wide. This stays an open item.
+- 26.0% of the FIFO's cells were west of the east strip. The FIFO was placed
+  as one block over 80 um of the core's height (y 28 to 108 um) instead of all
+  of it, so it was about 31 um wide. The register file below holds it in the
+  strip (run r21).
 
 The table gives r11's figures against the regions of that time. The other
 units were within the tolerance:
@@ -564,6 +566,37 @@ The window, shifter-stage and aligned-group registers of the aligner stand in
 bit-ordered columns in the west strip, one register a row, in the order of the
 ``mat_tdata`` pins.
 
+Result FIFO register file
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIFO's 40 x 64 storage registers and its 64 output registers are placed
+before global placement, as the aligner's columns are. The ``res_`` pins stand
+six rows (1.62 um) apart in bit order from the south, with ``res_tvalid``,
+``res_tlast`` and ``res_tready`` between bits 31 and 32. Data bit i takes the
+band of six rows centred on its pin: its output register on the band's upper
+middle row, in a column at the east edge, and its 40 entries one to a row, six
+entries to a site column, in seven columns across the strip. Entry e's 64
+bits thus form one column at one x, and its write clock runs the strip's
+height. The strip's width is the FIFO's area over the core height at the
+placement density (20.7 um on the synthesised netlist). The read multiplexers
+and the pointers are left to the placer, beside the registers they read.
+
+Band and channel blockages
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the FIFO in its strip, the accumulator takes the east half of the core
+that the FIFO left, and the timing-driven placer moves lane 2's multiplier
+into the band above the south row and into lane 2's channel, and lane 0's
+into the band (48.3% and 43.8% of their cells outside their regions in r21).
+Partial blockages during global placement keep the band and the channels to
+what they hold: 35% over the band east of the south-west corner (x 76.1 to
+113.4 um, y 45.5 to 75.5 um) and 20% over the channels of lanes 1 and 2.
+Lane 0's channel and the gap between the north row's lanes are in lane 0's
+part of the north row and stay open, and so does the band's mouth, which the
+south-west corner gives to the aligner, the extractor and the decoders. The
+blockages are removed before detailed placement, which would count the taps
+and endcaps under them as off their rows.
+
 Pins
 ~~~~
 
@@ -572,7 +605,9 @@ pins              edge    placement
 ================  ======  ============================================
 ``mat_``          west    bit order from south to north, centred
 ``xld_``          north   between lanes 0 and 1
-``res_``          east    centred
+``res_``          east    bit order from south to north, six rows apart,
+                          centred; ``res_tvalid``, ``res_tlast`` and
+                          ``res_tready`` between bits 31 and 32
 ``ring_``         south   east of the macro rows, with ``scan_*[7]``
 ``clk``, resets   south   ``clk``, ``rst_n`` and ``scan_en`` below the gap
                           between lanes 0 and 1

@@ -72,9 +72,28 @@ namespace eval bugle {
 
   # Place bits first to first + count - 1 of a bus as one column, bit first on row
   # first_row and one a row upwards, at the first site column from x (microns) that
-  # is free in all of those rows. The registers are fixed, and each records its
-  # site. A bit that synthesis removed leaves its row empty.
+  # is free in all of those rows. A bit that synthesis removed leaves its row empty.
   proc place_column {label bus first count first_row x} {
+    set members {}
+    set row_of {}
+    set missing 0
+    for {set bit 0} {$bit < $count} {incr bit} {
+      set key [expr {$first + $bit}]
+      if {[dict exists $bus $key]} {
+        dict set members $bit [dict get $bus $key]
+        dict set row_of $bit [expr {$first_row + $bit}]
+      } else {
+        incr missing
+      }
+    }
+    place_rows $label $members $row_of $x $missing
+  }
+
+  # Place registers as one column at the first site column from x (microns) that is
+  # free in all of their rows: members maps each bit to its register and row_of to
+  # its row index, which rises with the bit. The registers are fixed, and each
+  # records its site.
+  proc place_rows {label members row_of x {missing 0}} {
     variable rows
     variable taken
     set block [ord::get_db_block]
@@ -83,26 +102,20 @@ namespace eval bugle {
     set core_x0 [[$block getCoreArea] xMin]
     set column_x [expr {$core_x0 + round(($x * $scale - $core_x0) / $site_width) * $site_width}]
 
-    set members {}
-    set missing 0
-    for {set bit 0} {$bit < $count} {incr bit} {
-      set key [expr {$first + $bit}]
-      if {[dict exists $bus $key]} {
-        dict set members $bit [dict get $bus $key]
-      } else {
-        incr missing
-      }
-    }
     if {![dict size $members]} {
       utl::error FLW 922 "Column $label has no registers."
     }
     set width [[[lindex [dict values $members] 0] getMaster] getWidth]
+    set row_end [tcl::mathfunc::max {*}[lmap segment [concat {*}[dict values $rows]] {lindex $segment 1}]]
 
     set free 0
     while {!$free} {
+      if {$column_x + $width > $row_end} {
+        utl::error FLW 928 "Column $label finds no free site column east of x $x um."
+      }
       set free 1
       foreach bit [dict keys $members] {
-        if {![site_is_free [expr {$first_row + $bit}] $column_x $width]} {
+        if {![site_is_free [dict get $row_of $bit] $column_x $width]} {
           set free 0
           set column_x [expr {$column_x + $site_width}]
           break
@@ -111,7 +124,7 @@ namespace eval bugle {
     }
 
     dict for {bit inst} $members {
-      set index [expr {$first_row + $bit}]
+      set index [dict get $row_of $bit]
       set row [lindex [dict get $rows $index] 0 2]
       set y [[$row getBBox] yMin]
       $inst setOrient [$row getOrient]
@@ -124,7 +137,20 @@ namespace eval bugle {
       odb::dbIntProperty_create $inst bit_slice_y $y
     }
     set column_um [format %.3f [expr {double($column_x) / $scale}]]
-    utl::info FLW 921 "Column $label: [dict size $members] registers, $missing missing, at x $column_um um from row $first_row."
+    set first [lindex [lsort -integer [dict keys $members]] 0]
+    utl::info FLW 921 "Column $label: [dict size $members] registers, $missing missing, at x $column_um um from row [dict get $row_of $first]."
+  }
+
+  # The row of each member's bit in a FIFO band: offset rows up from the band's
+  # first row, which is three rows below the row that band_middle gives.
+  proc band_rows {band_middle members offset} {
+    set row_of {}
+    dict for {bit middle} $band_middle {
+      if {[dict exists $members $bit]} {
+        dict set row_of $bit [expr {$middle - 3 + $offset}]
+      }
+    }
+    return $row_of
   }
 }
 
@@ -184,3 +210,60 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
   bugle::place_column operand_q.$lane $words 0 32 $first_row [expr {$tree_x + 2.5 * $column}]
 }
+
+# RESULT FIFO REGISTER FILE
+# The FIFO fills a strip at the east edge as tall as the core and as wide as its
+# cells' area needs at the placement density. Data bit i takes the band of six rows
+# centred on the i-th data pin (flow/pins.tcl): its output register on the band's
+# upper middle row, next to the pin, and its 40 entries, one to a row and six to a
+# site column, in seven columns across the strip. Entry e's 64 bits thus form one
+# column at one x, bit 0 to the south, and its write clock runs the strip's height.
+# The read multiplexers are left to the placer, beside the registers of their bit.
+set fifo_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match "u_result/*" [$inst getName]]} {
+    set master [$inst getMaster]
+    set fifo_area [expr {$fifo_area + double([$master getWidth]) * [$master getHeight] / ($scale * $scale)}]
+  }
+}
+set fifo_width [expr {$fifo_area / $::env(PLACE_DENSITY) / ($core_y1 - $core_y0)}]
+set fifo_west [expr {$core_x1 - $fifo_width}]
+
+set band_middle {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^res_tdata\[(\d+)\]$} [$bterm getName] -> bit]} {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]
+    dict set band_middle $bit [expr {int(round(($y - $core_y0) / $row_height))}]
+  }
+}
+if {[dict size $band_middle] != 64} {
+  utl::error FLW 925 "Found [dict size $band_middle] res_tdata pins, not 64."
+}
+
+set output [bugle::find_bus u_result/res_tdata]
+set entries {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^u_result/g_entry\[(\d+)\]\.data_q\[(\d+)\](?:\$|$)} $name -> entry bit]} {
+    dict set entries $entry $bit $inst
+  }
+}
+set entry_count [dict size $entries]
+utl::info FLW 926 "FIFO strip x [format %.2f $fifo_west] to [format %.2f $core_x1] um for [format %.0f $fifo_area] um2: [dict size $output] output registers, $entry_count entries."
+
+# Six entries share a site column, one on each row of the band, so seven columns
+# hold the 40 entries, and the output registers take an eighth at the east edge.
+set band_rows 6
+set columns [expr {($entry_count + $band_rows - 1) / $band_rows}]
+set pitch [expr {$fifo_width / ($columns + 1)}]
+set register_width [lindex [bugle::master_size [[[lindex [dict values $output] 0] getMaster] getName]] 0]
+foreach entry [lsort -integer [dict keys $entries]] {
+  set column [expr {$entry / $band_rows}]
+  set members [dict get $entries $entry]
+  set row_of [bugle::band_rows $band_middle $members [expr {$entry % $band_rows}]]
+  bugle::place_rows result_entry.$entry $members $row_of \
+    [expr {$fifo_west + ($column + 0.5) * $pitch - $register_width / 2}]
+}
+bugle::place_rows res_tdata $output [bugle::band_rows $band_middle $output 3] \
+  [expr {$core_x1 - $pitch / 2 - $register_width / 2}]

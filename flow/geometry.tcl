@@ -33,6 +33,12 @@ namespace eval bugle {
     return [expr {double([[$row getSite] getWidth]) / [$block getDbUnitsPerMicron]}]
   }
 
+  proc row_height {} {
+    set block [ord::get_db_block]
+    set row [lindex [$block getRows] 0]
+    return [expr {double([[$row getSite] getHeight]) / [$block getDbUnitsPerMicron]}]
+  }
+
   proc snap {value pitch} {
     return [expr {round($value / $pitch) * $pitch}]
   }

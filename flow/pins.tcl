@@ -56,8 +56,13 @@ set load_first [expr {($gap_west + $gap_east) / 2 - 0.5 * ([llength $load_pins] 
 place_on_edge $load_pins north $load_first $load_pitch
 
 # RESULTS, EAST
-set result_pins [concat [bus res_tdata 64] res_tvalid res_tlast res_tready]
-set result_pitch 0.288
+# The result FIFO stands in the east strip as a bit-sliced register file: data bit
+# i's entries and output register take a band of six rows beside the i-th data pin
+# (flow/bit_slice.tcl). The pins are therefore six rows apart, in bit order from
+# the south, with the valid, last and ready pins between bits 31 and 32.
+set result_pins [concat [lrange [bus res_tdata 64] 0 31] res_tvalid res_tlast res_tready \
+  [lrange [bus res_tdata 64] 32 63]]
+set result_pitch [expr {6 * [bugle::row_height]}]
 set result_first [expr {$core_middle - 0.5 * ([llength $result_pins] - 1) * $result_pitch}]
 place_on_edge $result_pins east $result_first $result_pitch
 

@@ -20,6 +20,6 @@ eight chains, four-state, and the views' read-back at SS and FF; ``make
 signoff`` exited with status 0. The restart took 24 min.
 
 This is the first ``SIGNOFF PASS`` of the current RTL and flow, but not the
-closing run that issue 9 asks for: the flow's earlier stages ran in r18 from
+closing run that the release needs: the flow's earlier stages ran in r18 from
 5c90a12, and no single clean checkout ran the whole of ``make signoff`` at
 4fe775a. The views of this run are not committed, and no release is cut.

@@ -29,6 +29,8 @@ r16    floorplan      --            --        --          --        --         -
 r17    GDS, sign-off  65,645        +8.6      0           +1.3      0          0      12,331  r17_closing_run.rst
 r18    GDS, sign-off  65,553        +17.0     0           +2.1      0          0      12,324  r18_closing_run.rst
 r19    ECO, sign-off  65,553        +17.0     0           +2.1      0          0      12,324  r19_eco_signoff.rst
+r20    GDS, sign-off  65,553        +17.0     0           +2.1      0          0      12,324  r20_closing_run.rst
+r21    placement      58,220        +69.9     0           -19.7     --         --     11,726  r21_fifo_register_file.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -90,6 +92,11 @@ r18 is ``make signoff`` from a clean checkout of 5c90a12, which failed one
 sign-off check (``electrical``, a hold buffer swapped onto a long net).
 r19 takes r18's routed database through the corrected ECO of 4fe775a and
 everything after it, and passed sign-off; it is not a clean run.
+r20 is ``make signoff`` from a clean checkout of 15725e9, which passed
+sign-off and every project check, with the result FIFO's region item open.
+r21 is a series of placement trials for that item; its row gives trial G1,
+which the flow took up in 5798b12 (its area is the flow's after detailed
+placement, its cells are the placed cells without taps and macros).
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

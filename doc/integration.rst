@@ -126,7 +126,10 @@ Views
 
 ``make views`` writes the views from the routed database into
 ``build/handoff`` (``flow/views.tcl``, one session for each corner), and
-``make check-views`` reads them back as a parent would.
+``make check-views`` reads them back as a parent would. Each session loads
+its own corner's libraries alone (in r20's logs the fast session read the
+twelve fast libraries and no slow one), so the fast view carries fast delays
+and cannot hide a hold miss at the top behind slow ones.
 
 - ``bugle_spmv.lef``: the abstract above, with pins, supply straps and
   obstructions.

@@ -66,3 +66,18 @@ reason = "words held for a whole handshake round and loaded only when the synchr
 what = "constant_output"
 names = ["res_tlast"]
 reason = "every result is one whole transfer, so res_tlast is tied to 1 on every beat and marks no block end"
+
+# HAND-OFF VIEWS
+# The LEF abstract and the Liberty views at SS and FF are committed under views/
+# from the closing run, and must match what `make views` builds.
+[[rebuilt]]
+committed = "views/bugle_spmv.lef"
+built = "build/handoff/bugle_spmv.lef"
+
+[[rebuilt]]
+committed = "views/bugle_spmv_slow.lib"
+built = "build/handoff/bugle_spmv_slow.lib"
+
+[[rebuilt]]
+committed = "views/bugle_spmv_fast.lib"
+built = "build/handoff/bugle_spmv_fast.lib"

@@ -597,6 +597,11 @@ south-west corner gives to the aligner, the extractor and the decoders. The
 blockages are removed before detailed placement, which would count the taps
 and endcaps under them as off their rows.
 
+On the routed database of r22 every unit stands within 10% of its region:
+the result FIFO 0.0%, the aligner 6.9%, the extractor 0.0%, the multipliers
+of lanes 0, 1 and 2 9.8%, 0.1% and 5.2%, the tree 4.6% and the accumulator
+2.1%. Lane 0's multiplier has the least room.
+
 Pins
 ~~~~
 

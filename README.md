@@ -10,24 +10,23 @@ additions and returns one (row index, FP32 sum) result per row.
 
 ![Routed layout](runs/bugle_spmv_routed.png)
 
-The picture is the routed macro of run r19 (r18's route after the corrected ECO), M2 to M7 only (M2 blue, M3 green,
-M4 orange, M5 red, M6 purple, M7 black): the aligner at the west edge, the
-north SRAM row with lanes 0 and 1, lane 2 under lane 1 in the south row, and
-the multipliers, tree, accumulator and result FIFO to the east. The
-placement of the same run (r18's, which r17's repeated), with a legend of
-its units, is in `runs/bugle_spmv_place.png`.
+The picture is the routed macro of run r22 (`make signoff` of 5798b12), M2
+to M7 only (M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7 black): the
+aligner at the west edge, the north SRAM row with lanes 0 and 1, lane 2
+under lane 1 in the south row, and the multipliers, tree, accumulator and
+the result FIFO's register file in its strip at the east edge. The placement
+of the same run, with a legend of its units, is in
+`runs/bugle_spmv_place.png`.
 
-**Status: not signed off.** The last clean `make signoff`, r18 (commit
-5c90a12, 1 h 41 min), gave `SIGNOFF FAIL` with 28 checks passed and one
-failed, `electrical` (one net at 399 ps of transition at SS against 320 ps,
-left by an ECO hold-buffer swap); every project check passed on the same
-database, with the floorplan check's result FIFO item open. Run r19 took
-r18's routed database through the corrected ECO of 4fe775a (the finish
-stage and all after it again, not a clean run) and gave `SIGNOFF PASS`, 29
-checks, with every project check passing and the result FIFO's region item
-open in `signoff/pending` (`runs/r19_eco_signoff.rst`).
-No release is cut: it waits for a clean `make signoff` that passes with
-nothing open.
+**Status: signed off, release v1.0.** Run r22, `make signoff` from a clean
+checkout of commit 5798b12 (1 h 17 min), passed every check of the design
+and every project check with `signoff/pending` empty, and failed only the
+record check, because the committed figures were still r11's (the routed
+wire was 2.6% shorter). The record was renewed from that build (c9bc906),
+the views committed from it, and `signoff run --release` on the same build
+gave `SIGNOFF PASS`, 30 checks (`runs/r22_closing_run.rst`). The RTL, flow,
+constraints and checks have not changed since 5798b12; later commits add
+only the views, the record and documents.
 
 **RTL freeze.** The RTL was frozen at commit 757f203 (three lanes), with the
 outline fixed at RTL freeze: core 186.624 x 116.640 um (432 rows, 1.6:1) and
@@ -42,89 +41,95 @@ its commit.
 
 ## Targets and results
 
-Figures come from run r18, `make signoff` from a clean checkout of commit
-5c90a12, unless the source says otherwise. Power, IR drop and paths through
+Figures come from run r22, `make signoff` from a clean checkout of commit
+5798b12, unless the source says otherwise. Power, IR drop and paths through
 the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
 | lanes | 3 to 5, set from the first synthesis | 3 | r06 |
 | SRAM macros | a private x window and dictionary a lane | 6 | floorplan check |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +17.0 ps worst setup slack (func, SS), extracted | r18 sign-off slack |
-| setup and hold, every mode and corner | no negative slack | all 42 items pass; worst hold +2.1 ps (FF) | r18 sign-off slack |
-| port budgets, drivers, loads, exceptions | as the specification | sdc, constrained, exceptions pass | r18 sign-off |
-| port registers near the mean arrival | 5% of the period or 30 ps | 42.6 ps (sign-off); 44.4 ps at SS, 36.0 ps at FF (own, worst from the mean) | r18 clocks, clock figures |
-| clock slew at typical | 60 ps | 45.4 ps | r18 clocks, clock figures |
-| insertion delay | | 162 to 330 ps at SS, median 281 ps | r18 clock figures |
-| slew, capacitance, fanout, port buffers | as Liberty and the SDC | **fail**: 1 pin at 399 ps against 320 ps at SS; 13 of 13 pass in r19 after the ECO fix of 4fe775a | r18 electrical |
-| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 999 a lane, 2,998 at 3 lanes (3.0 G nonzeros/s at 1.0 GHz) | r18 bench, goals |
-| x window reload | 256 cycles or fewer | 256 | r18 bench, goals |
-| testbench on RTL and netlists | every run passes | 12 of 12 on RTL; gate simulation 24 of 24 | r18 bench, gatesim |
-| coverage | 90% lines and branches | 99.4% lines, 99.1% branches | r18 coverage |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught | r18 mutants |
-| equivalence, structure, crossings | pass | pass | r18 sign-off |
-| RTL match | pass | pass, 6 of 6 items | r18 rtl |
-| placed cells | about 50,000 (ceiling 100,000) | 65,553 routed | r18 |
-| outline | core 1.6:1 at 54%, wide east to west | core 186.624 x 116.640 um, 54.1% at the floorplan, 56.6% routed (cells and macros) | r06, r18 clock figures |
-| SLVT share | at most 25% of cells | 12.9% | r18 clock figures |
-| layers | signals to M7, M8 and M9 power only | signals M2 to M7; routing check passes | r18 routing, floorplan check |
-| bit-sliced registers | within 1 um of their sites, in bit order | 1,124 registers in 8 columns, routed; the check fails on a scripted fault copy | r18 bit-slice check, r17 fault copy |
-| scan | full scan, chains per clock domain | 7 chains of 1,400 or 1,401 flops on `clk`, 1 of 223 on `ring_clk`; shift simulation passes | r18 floorplan check, scan-sim |
-| four-state simulation | no control output unknown after reset | passes | r18 four-state |
-| static IR drop | 3% per rail | 1.05% (7.3 mV) at 59.7 mW | r18 ir, power |
-| routing, antennas | no violation | 0 router violations, routing check passes; ASAP7 has no antenna rules | r18 routing |
-| DRC | as the kit's stock blocks | no marker of a judged rule in 52 of 260 windows | r18 drc |
-| LVS | as the kit's stock blocks | pass (metal traced to cell pins) | r18 lvs |
-| unit regions | each unit in the region its area and data flow give, 10% outside at most | 7 units within (the extractor 0.0% outside its south-west corner); result FIFO 30.0% outside, open | r18 floorplan check |
-| hand-off views | read back in a parent | pass at SS and FF; Liberty arcs scalar (tool) | r18 views check |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +9.4 ps worst setup slack (func, SS), extracted | r22 sign-off slack |
+| setup and hold, every mode and corner | no negative slack | all 42 items pass; worst hold +4.7 ps (FF) | r22 sign-off slack |
+| port budgets, drivers, loads, exceptions | as the specification | sdc, constrained, exceptions pass | r22 sign-off |
+| port registers near the mean arrival | 5% of the period or 30 ps | 35.7 ps (sign-off); 30.2 ps at SS, 24.9 ps at FF (own, worst from the mean) | r22 clocks, clock figures |
+| clock slew at typical | 60 ps | 45.4 ps | r22 clocks, clock figures |
+| insertion delay | | 146 to 317 ps at SS, median 279 ps | r22 clock figures |
+| slew, capacitance, fanout, port buffers | as Liberty and the SDC | 13 of 13 pass | r22 electrical |
+| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 999 a lane, 2,998 at 3 lanes (3.0 G nonzeros/s at 1.0 GHz) | r22 bench, goals |
+| x window reload | 256 cycles or fewer | 256 | r22 bench, goals |
+| testbench on RTL and netlists | every run passes | 12 of 12 on RTL; gate simulation 24 of 24 | r22 bench, gatesim |
+| coverage | 90% lines and branches | 99.4% lines, 99.1% branches | r22 coverage |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught | r22 mutants |
+| equivalence, structure, crossings | pass | pass | r22 sign-off |
+| RTL match | pass | pass, 6 of 6 items | r22 rtl |
+| placed cells | about 50,000 (ceiling 100,000) | 63,453 routed | r22 |
+| outline | core 1.6:1 at 54%, wide east to west | core 186.624 x 116.640 um, 54.1% at the floorplan, 56.0% routed (cells and macros) | r06, r22 clock figures |
+| SLVT share | at most 25% of cells | 13.1% | r22 clock figures |
+| layers | signals to M7, M8 and M9 power only | signals M2 to M7; routing check passes | r22 routing, floorplan check |
+| bit-sliced registers | within 1 um of their sites, in bit order | 3,748 registers in 49 columns (aligner, tree operands, result FIFO), routed; the check fails on a scripted fault copy | r22 bit-slice check, r17 fault copy |
+| scan | full scan, chains per clock domain | 7 chains of 1,400 or 1,401 flops on `clk`, 1 of 223 on `ring_clk`; shift simulation passes | r22 floorplan check, scan-sim |
+| four-state simulation | no control output unknown after reset | passes | r22 four-state |
+| static IR drop | 3% per rail | 1.08% (7.6 mV) at 59.6 mW | r22 ir, power |
+| routing, antennas | no violation | 0 router violations, routing check passes; ASAP7 has no antenna rules | r22 routing |
+| DRC | as the kit's stock blocks | no marker of a judged rule in 52 of 260 windows | r22 drc |
+| LVS | as the kit's stock blocks | pass (metal traced to cell pins) | r22 lvs |
+| unit regions | each unit in the region its area and data flow give, 10% outside at most | all 8 units within: result FIFO 0.0%, lane 0's multiplier 9.8% (the closest), lane 2's 5.2% | r22 floorplan check |
+| hand-off views | read back in a parent; committed views rebuilt | pass at SS and FF; `views/` matches the build (rebuilt, 3 of 3); Liberty arcs scalar (tool) | r22 views check, rebuilt |
 
 ## What is closed and what is open
 
 Closed: the specification, model, cases and RTL of every unit at three lanes,
 with the rule for review case 6; the testbench, coverage and mutants;
 constraints for both modes; the flow to GDS with the project's floorplan,
-pin, power-grid, bit-slice, scan, clock-tree, ECO and final-report scripts;
-the hand-off views and their read-back check; the shift and four-state
-simulations; CI (593 s at the last landing, under the 20-minute aim). The
-RTL comparison passes since 1e737ef (r17, r18), the clock slew at typical
-since 5c90a12 (r18, 45.4 ps), and the extractor's region since b454f0e
-(0.0% outside its corner in r18).
+pin, power-grid, bit-slice, register-file, blockage, scan, clock-tree, ECO
+and final-report scripts; the hand-off views, committed in `views/` and
+checked by the sign-off command's rebuilt check, and their read-back check;
+the shift and four-state simulations; CI. The unit regions are all met since
+5798b12 (r22), and `signoff/pending` is empty.
 
-Open, each with its figure in `signoff/pending` or runs/:
+Open, each with its figure in runs/:
 
-- No clean `make signoff` has passed. r18 failed `electrical` alone. r19,
-  r18's routed database through the corrected ECO of 4fe775a, gave
-  `SIGNOFF PASS`, but it is not a clean run; the next clean `make signoff`
-  of the current files is the closing run.
-- Unit regions: the result FIFO stands 30.0% outside its east strip (r18
-  floorplan check), spread over 80 um of the core height; the specification
-  region and the placement have not been brought together. One attempt
-  was made for this unit (the re-derivation of 3642433), not three; the
-  extractor's item was closed by b454f0e.
-- Hold before the ECO is not met: -4.4 ps at FF by the flow's extraction in
-  r18, +2.1 ps at sign-off after the ECO's swaps.
+- Hold before sign-off: the flow's own extraction ends the ECO at -4.8 ps
+  hold at FF (r22), while the sign-off command finds +4.7 ps. The ECO
+  judges hold by the flow's figure and does not reach it.
+- Lane 0's multiplier stands 9.8% outside its region against 10% (r22), and
+  trials of r21 moved it by half a point either way; the region item passes
+  with little room.
 - Two mutants survive in the sign-off tool: 10, the ring's configuration
   word loaded every ring cycle, argued equal at the ports within the
   specification's clocks in `doc/mutants.rst`, with no test that kills it,
   and 102, the aligner's pointer reset on a discard, written down there as
   equal at the ports.
 - Detailed routing starts from about 19,600 violations after its first pass
-  (r18, 57 min on eight threads, 22.7 GB); no layer-adjustment trial was
+  (r22, 41 min on eight threads, 22.3 GB); no layer-adjustment trial was
   run.
 - The DRC deck ran on 52 of the die's 260 windows, as the sign-off command
   draws them; the rest were not judged.
 - The IR figure: the flow's final report and sign-off use different
   sources, currents and corners (record r12); the two figures were not
   brought into line.
-- The hand-off views are built by `make views` and read back by `make
-  check-views` (both corners pass at r18), but are not committed and have no
-  `[[rebuilt]]` entry, since they must come from a passing closing run. The
-  Liberty arcs are scalar: `write_timing_model` writes no slew tables
-  (`doc/integration.rst`).
+- The Liberty arcs are scalar: `write_timing_model` writes no slew tables
+  (`doc/integration.rst`), and the optimism against flat timing was measured
+  on r11's views, not on r22's.
 - Review rows T2 (a lost `xld_tlast` merges loads) and T12 (`LANES` not
   readable on the ring) stay open, as known limitations in the integration
   notes.
-- No release is cut.
+
+## Release v1.0
+
+- Tag `v1.0`; the build judged is r22's, `make signoff` of 5798b12, whose
+  RTL, flow, constraints and checks the tag carries unchanged.
+- Verdict: `signoff run signoff/bugle_spmv.toml --release` on that build,
+  `SIGNOFF PASS`, 30 checks passed, frozen, antenna, levels and faults not
+  applicable.
+- Deliverables in the repository: the RTL (`rtl/`), the testbench and cases,
+  the constraints by mode (`constraints/`), the flow scripts (`flow/`),
+  `signoff/`, the documents (`doc/`), the runs (`runs/`) and the LEF and
+  Liberty views (`views/`). The GDS, netlist, SPEF and SDC are not
+  committed: `make signoff` (or `make views`) rebuilds them into
+  `build/handoff` from a clean checkout, and the rebuilt check holds the
+  committed views to them.
 
 ## Documents
 
@@ -155,14 +160,16 @@ generator, the four-state Icarus simulation of the RTL,
 the flow through global placement, `signoff run --early` on the placed
 database, and the floorplan, scan and bit-slice checks.
 
-The whole sign-off, which took 1 h 41 min from a clean checkout on this
-machine (r18; detailed routing alone took 57 min on eight threads and
-22.7 GB):
+The whole sign-off, which took 1 h 17 min from a clean checkout on this
+machine (r22; detailed routing alone took 41 min on eight threads and
+22.3 GB):
 
     make signoff
 
 It builds the flow to GDS and the hand-off views (GDS, LEF, Liberty at SS and
-FF, netlist, SPEF, SDC in `build/handoff`), runs
+FF, netlist, SPEF, SDC in `build/handoff`; the LEF and Liberty of the closing
+run are committed in `views/`, written by `flow/views.tcl`, and the sign-off
+command's rebuilt check compares them with the build), runs
 `signoff run signoff/bugle_spmv.toml` in every mode and corner, and then the
 project's own checks on the routed database: floorplan and scan, bit-sliced
 placement, clock figures at SS, FF and typical (insertion delay, port

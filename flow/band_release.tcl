@@ -1,7 +1,7 @@
-# The band's and channels' partial blockages (flow/band_blockage.tcl) guide global
-# placement only. The detailed placer counts every tap and endcap under one as
-# off its row, so they go before it.
 set released 0
+# The partial blockages of flow/band_blockage.tcl guide global placement only.
+# The detailed placer counts every tap and endcap under one as off its row, so
+# they go before it.
 foreach blockage [[ord::get_db_block] getBlockages] {
   if {[$blockage getMaxDensity] > 0.0} {
     odb::dbBlockage_destroy $blockage

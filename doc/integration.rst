@@ -5,9 +5,9 @@ The accelerator places 64 copies of ``bugle_spmv``, one per HBM3
 pseudo-channel. Each copy is a flat ASAP7 hard macro with its own clock and
 reset pins and a place on the configuration ring. This build has three lanes,
 so each copy takes 3 G nonzeros/s at 1.0 GHz, and a matrix source must pack at
-most three nonzeros into a group. The figures below come from run r18 (the
-clean ``make signoff`` of commit 5c90a12, whose verdict was FAIL on one net's
-transition alone; see the README) unless a line names another run.
+most three nonzeros into a group. The figures below come from run r22 (the
+clean ``make signoff`` of commit 5798b12, whose build passed
+``signoff run --release``; see the README) unless a line names another run.
 
 Footprint and pins
 ------------------
@@ -49,13 +49,16 @@ Supply
 
 The M9 straps are the supply pins. The parent's grid must land on every one
 of them on M9 (or reach them from above), since the macro's grid is fed only
-there. The macro's own static drop, fed at every strap, is 1.05% of the
-0.7 V supply (7.3 mV) at 59.7 mW of workload power at the typical corner, against a
-limit of 3% per rail for each level. The drops of the levels add, so the
-parent's grid must hold its own drop to the straps within the rest of the
-chip's budget: where the macro's 1.05% and the parent's drop share one 3%
-budget, the parent has 1.95% (13.7 mV at 0.7 V) left to the straps. The worst node sits in the SRAM channel of lane 0, where the
-rails and the single-cut vias up to M5 carry most of the drop (record r12).
+there. The macro's own static drop, fed at every strap, is 1.08% of the
+0.7 V supply (7.6 mV on VDD, 5.9 mV on VSS) at 59.6 mW of workload power at
+the typical corner, against a limit of 3% per rail for each level. The drops
+of the levels add, so the parent's grid must hold its own drop to the straps
+within the rest of the chip's budget: where the macro's 1.08% and the
+parent's drop share one 3% budget, the parent has 1.92% (13.4 mV at 0.7 V)
+left to the straps. The worst VDD node in r22 is a clock buffer in the gap
+between the north row's lanes 0 and 1 (x 68.9, y 89.9 um), between the SRAMs,
+where the rails and the single-cut vias up to M5 carry most of the drop, as
+record r12 found for lane 0's channel.
 
 Clocks
 ------
@@ -63,7 +66,7 @@ Clocks
 ``clk`` (1.0 GHz in ``func``) and ``ring_clk`` (100 MHz) are asynchronous to
 each other, and both run at 100 MHz in ``shift``. Each has its own tree inside
 the macro. The insertion delay from the ``clk`` pin to the registers is
-162 to 330 ps at SS (median 281 ps), and the mean arrival at the port registers, from which the port
+146 to 317 ps at SS (median 279 ps), 95 to 203 ps at FF (median 172 ps), and the mean arrival at the port registers, from which the port
 budgets count, is stated in each Liberty view. A parent that times the macro
 with ideal clocks must set the latency at the macro's clock pin to the
 Liberty's clock tree path less that mean, because OpenSTA removes the tree
@@ -129,7 +132,9 @@ Views
 ``make check-views`` reads them back as a parent would. Each session loads
 its own corner's libraries alone (in r20's logs the fast session read the
 twelve fast libraries and no slow one), so the fast view carries fast delays
-and cannot hide a hold miss at the top behind slow ones.
+and cannot hide a hold miss at the top behind slow ones. The LEF and both
+Liberty views of r22 are committed in ``views/``, and the sign-off command's
+rebuilt check holds them to each new build.
 
 - ``bugle_spmv.lef``: the abstract above, with pins, supply straps and
   obstructions.

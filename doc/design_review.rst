@@ -7,7 +7,10 @@ with a failing case, and each has a fix in the plan or the specification and a
 test or run that covers it. Cases R1 to R11 come from the first review and S1
 to S6 from a second reading of the plan. T1 to T12 come from a third review,
 of the three-lane sections and the rule of S6 only, by a reviewer who had no
-part in them and worked each case by hand or on the reference model. The column "covered by" names a
+part in them and worked each case by hand or on the reference model. U1 to
+U5 come from a fourth review, of the result FIFO's register file and the
+band and channel blockages (5798b12) only, worked on the scripts and on the
+routed database of r22. The column "covered by" names a
 testbench run (``+test=NAME``) or a flow run; the status of each run is in the
 README.
 
@@ -250,3 +253,45 @@ README.
      - Not taken. The integration notes give the lane count, and each such
        block sets the kind bit.
      - None.
+   * - U1
+     - minor
+     - If synthesis renames the FIFO's storage registers, the placement
+       script finds no entry, places no entry column and moves the output
+       column to x 177.8 um without an error, and the bit-slice check still
+       passes on the aligner's and tree's 1,188 registers.
+     - Open. The script is to stop unless it finds every entry, and the
+       check is to compare its columns with the FIFO's registers.
+     - r22 (49 columns found).
+   * - U2
+     - minor
+     - The blockage script finds lane 0's part of the band as whatever lies
+       west of the south row. At ``LANES`` = 4 the south row starts at
+       x 32.2 um, so the band's mouth and lane 0's channel are blocked, which
+       is r21's trial D (aligner 10.7% outside).
+     - Open. ``LANES`` stays at 3 since RTL freeze; the script is to take
+       lane 0's part by lane number.
+     - r21 trial D.
+   * - U3
+     - minor
+     - The plan keeps the band for the decoders and gather logic, but the
+       region check counts the band east of the south-west corner in the
+       tree and accumulator's region. In r22 that part of the band (1,115
+       um2) holds 124 um2 of accumulator, 60 um2 of tree and 17 um2 of
+       multiplier cells, and 8 um2 of decoder and gather cells.
+     - Open. The blockage holds the band at 35% only; the check does not
+       test what the band holds.
+     - r22 (routed database read by the review).
+   * - U4
+     - minor
+     - The specification gave trial C's figures (48.3% and 43.8%) as the
+       reason for the blockages, but the flow took trial B's layout (51.2%
+       and 44.7%).
+     - Fixed in the specification.
+     - r21.
+   * - U5
+     - minor
+     - Message FLW 932 is both the blockage script's error and a line of the
+       scan stitching in the same log.
+     - Open. The blockage error is to take a free number.
+     - None.
+

@@ -587,7 +587,8 @@ Band and channel blockages
 With the FIFO in its strip, the accumulator takes the east half of the core
 that the FIFO left, and the timing-driven placer moves lane 2's multiplier
 into the band above the south row and into lane 2's channel, and lane 0's
-into the band (48.3% and 43.8% of their cells outside their regions in r21).
+into the band (51.2% and 44.7% of their cells outside their regions in r21's
+trial B).
 Partial blockages during global placement keep the band and the channels to
 what they hold: 35% over the band east of the south-west corner (x 76.1 to
 113.4 um, y 45.5 to 75.5 um) and 20% over the channels of lanes 1 and 2.

@@ -36,5 +36,6 @@ router violations after pass 0     19,601
 
 Its placement (``3_place.odb``: setup +48.4 ps and hold -26.1 ps with ideal
 clocks, HPWL 221,194 um, the FIFO 30.3% outside its strip) is the reference
-for the placement trials of r21. The release is not cut from r20: the FIFO's
+for the placement trials of r21. After the tree the flow reported +23.3 ps
+setup and +6.9 ps hold (``4_1_cts.log``). The release is not cut from r20: the FIFO's
 region item was still open, and r21 changed the floorplan for it.

@@ -259,9 +259,11 @@ README.
        script finds no entry, places no entry column and moves the output
        column to x 177.8 um without an error, and the bit-slice check still
        passes on the aligner's and tree's 1,188 registers.
-     - Open. The script is to stop unless it finds every entry, and the
-       check is to compare its columns with the FIFO's registers.
-     - r22 (49 columns found).
+     - The placement script stops (FLW 927) unless it finds 64 registers
+       in every entry that has cells and 64 output registers; with one
+       storage register renamed on r22's database it stopped. The bit-slice
+       check still does not compare its columns with the FIFO's registers.
+     - r22 (49 columns found); the renamed-register case above.
    * - U2
      - minor
      - The blockage script finds lane 0's part of the band as whatever lies
@@ -292,6 +294,6 @@ README.
      - minor
      - Message FLW 932 is both the blockage script's error and a line of the
        scan stitching in the same log.
-     - Open. The blockage error is to take a free number.
+     - Fixed. The blockage script's messages are FLW 940 to 942.
      - None.
 

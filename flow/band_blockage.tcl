@@ -38,7 +38,7 @@ set band_south [expr {[tcl::mathfunc::max {*}[lmap box $south {lindex $box 3}]] 
 set band_north [expr {[tcl::mathfunc::min {*}[lmap box $north {lindex $box 1}]] - $halo - $row}]
 create_blockage -region [list $corner_east $band_south [expr {$rows_east + $halo}] $band_north] \
   -max_density $band_density
-utl::info FLW 930 [format "Band blockage at %d%%: x %.2f to %.2f, y %.2f to %.2f." \
+utl::info FLW 940 [format "Band blockage at %d%%: x %.2f to %.2f, y %.2f to %.2f." \
   $band_density $corner_east [expr {$rows_east + $halo}] $band_south $band_north]
 
 # A channel is the gap between a dictionary and the x window east of it.
@@ -60,13 +60,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
   if {$window_box eq ""} {
-    utl::error FLW 932 "No x window east of the dictionary [$inst getName]."
+    utl::error FLW 942 "No x window east of the dictionary [$inst getName]."
   }
   set low [expr {max($y0, [lindex $window_box 1]) + $row}]
   set high [expr {min($y1, [lindex $window_box 3]) - $row}]
   set channel_west [expr {$x1 + $halo + 1.0}]
   set channel_east [expr {[lindex $window_box 0] - $halo - 1.0}]
   create_blockage -region [list $channel_west $low $channel_east $high] -max_density $channel_density
-  utl::info FLW 931 [format "Channel blockage at %d%%: x %.2f to %.2f, y %.2f to %.2f." \
+  utl::info FLW 941 [format "Channel blockage at %d%%: x %.2f to %.2f, y %.2f to %.2f." \
     $channel_density $channel_west $channel_east $low $high]
 }

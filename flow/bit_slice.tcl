@@ -250,6 +250,18 @@ foreach inst [$block getInsts] {
   }
 }
 set entry_count [dict size $entries]
+
+# A renamed storage register would otherwise leave its entry to the placer.
+set gated {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_result/g_entry\[(\d+)\]} [string map {\\ {}} [$inst getName]] -> entry]} {
+    dict set gated $entry 1
+  }
+}
+set short [dict size [dict filter $entries script {entry bits} {expr {[dict size $bits] != 64}}]]
+if {$entry_count != [dict size $gated] || $short || [dict size $output] != 64} {
+  utl::error FLW 927 "Found $entry_count of [dict size $gated] FIFO entries ($short without 64 registers) and [dict size $output] output registers."
+}
 utl::info FLW 926 "FIFO strip x [format %.2f $fifo_west] to [format %.2f $core_x1] um for [format %.0f $fifo_area] um2: [dict size $output] output registers, $entry_count entries."
 
 # Six entries share a site column, one on each row of the band, so seven columns

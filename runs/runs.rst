@@ -32,6 +32,7 @@ r19    ECO, sign-off  65,553        +17.0     0           +2.1      0          0
 r20    GDS, sign-off  65,553        +17.0     0           +2.1      0          0      12,324  r20_closing_run.rst
 r21    placement      58,220        +69.9     0           -19.7     --         --     11,726  r21_fifo_register_file.rst
 r22    GDS, sign-off  63,453        +9.4      0           +4.7      0          0      12,196  r22_closing_run.rst
+r23    GDS, sign-off  63,453        +9.4      0           +4.7      0          0      12,196  r23_closing_run.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -101,6 +102,9 @@ placement, its cells are the placed cells without taps and macros).
 r22 is ``make signoff`` from a clean checkout of 5798b12, which failed only
 the record check (the committed figures were r11's); the record was renewed
 from its build, and the sign-off command passed on it.
+r23 is ``make signoff`` from a clean checkout of 22acb71, which passed
+sign-off and every project check, and repeated r22; it is the closing run,
+and ``signoff run --release`` passed on its build.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

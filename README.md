@@ -18,15 +18,16 @@ the result FIFO's register file in its strip at the east edge. The placement
 of the same run, with a legend of its units, is in
 `runs/bugle_spmv_place.png`.
 
-**Status: signed off, release v1.0.** Run r22, `make signoff` from a clean
-checkout of commit 5798b12 (1 h 17 min), passed every check of the design
-and every project check with `signoff/pending` empty, and failed only the
-record check, because the committed figures were still r11's (the routed
-wire was 2.6% shorter). The record was renewed from that build (c9bc906),
-the views committed from it, and `signoff run --release` on the same build
-gave `SIGNOFF PASS`, 30 checks (`runs/r22_closing_run.rst`). The RTL, flow,
-constraints and checks have not changed since 5798b12; later commits add
-only the views, the record and documents.
+**Status: signed off, release v1.0.** Run r23, `make signoff` from a clean
+checkout of commit 22acb71 (1 h 25 min), gave `SIGNOFF PASS` with 30 checks
+and every project check passing, with `signoff/pending` empty, and
+`signoff run --release` on its build gave `SIGNOFF PASS`, 30 checks
+(`runs/r23_closing_run.rst`). It repeats r22, the clean run of 5798b12, figure
+for figure; r22 failed only the record check, because the committed figures
+were r11's, and the record was renewed from its build. Commits after 22acb71
+add documents, the review rows U1 to U5, a stop in the placement script for
+an incomplete FIFO entry and new message numbers in the blockage script
+(9d806e7); `make ci` of 9d806e7 gives the same placement.
 
 **RTL freeze.** The RTL was frozen at commit 757f203 (three lanes), with the
 outline fixed at RTL freeze: core 186.624 x 116.640 um (432 rows, 1.6:1) and
@@ -42,7 +43,8 @@ its commit.
 ## Targets and results
 
 Figures come from run r22, `make signoff` from a clean checkout of commit
-5798b12, unless the source says otherwise. Power, IR drop and paths through
+5798b12, which r23 (22acb71) repeated exactly, unless the source says
+otherwise. Power, IR drop and paths through
 the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | measured | source |
@@ -118,9 +120,8 @@ Open, each with its figure in runs/:
 
 ## Release v1.0
 
-- Tag `v1.0`; the build judged is r22's, `make signoff` of 5798b12, whose
-  RTL, flow, constraints and checks the tag carries unchanged.
-- Verdict: `signoff run signoff/bugle_spmv.toml --release` on that build,
+- Tag `v1.0` on commit 22acb71, whose clean `make signoff` is run r23.
+- Verdict: `signoff run signoff/bugle_spmv.toml --release` on r23's build,
   `SIGNOFF PASS`, 30 checks passed, frozen, antenna, levels and faults not
   applicable.
 - Deliverables in the repository: the RTL (`rtl/`), the testbench and cases,

@@ -98,6 +98,12 @@ Open, each with its figure in runs/:
 - Lane 0's multiplier stands 9.8% outside its region against 10% (r22), and
   trials of r21 moved it by half a point either way; the region item passes
   with little room.
+- Review rows U2 and U3 (`doc/design_review.rst`): the blockage script
+  finds lane 0's part of the band by assuming three lanes, and the band east
+  of the south-west corner holds tree and accumulator cells at the
+  blockage's 35% (124 um2 and 60 um2 of its 1,115 um2 in r22), which the
+  region check does not test. The bit-slice check does not compare the FIFO's
+  columns with its registers (U1; the placement script now stops instead).
 - Two mutants survive in the sign-off tool: 10, the ring's configuration
   word loaded every ring cycle, argued equal at the ports within the
   specification's clocks in `doc/mutants.rst`, with no test that kills it,

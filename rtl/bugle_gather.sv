@@ -69,17 +69,15 @@ module bugle_gather
   // READ STAGE
   // The macros drive unknown read data after a cycle without a read, so the
   // operand registers take read data only through the read flags below.
-  logic window_read_q;
+  logic [LANES-1:0] present_q;          // token register, also the window read flag
   logic dictionary_read_q;
   logic half_q;
   logic [31:0] word_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      window_read_q <= 1'b0;
       dictionary_read_q <= 1'b0;
     end else begin
-      window_read_q <= window_read;
       dictionary_read_q <= dictionary_read;
     end
   end
@@ -93,8 +91,8 @@ module bugle_gather
   logic low_half;
   logic high_half;
 
-  assign low_half = window_read_q & ~half_q;
-  assign high_half = window_read_q & half_q;
+  assign low_half = present_q[LANE] & ~half_q;
+  assign high_half = present_q[LANE] & half_q;
 
   always_ff @(posedge clk) begin
     operand_x <= (window_data[31:0] & {32{low_half}}) | (window_data[63:32] & {32{high_half}});
@@ -104,7 +102,6 @@ module bugle_gather
   // TOKEN CONTROL
   logic valid_q;
   logic close_q;
-  logic [LANES-1:0] present_q;
   logic [LANES-1:0] end_of_row_q;
   logic [31:0] row_q;
   logic valid_out;

@@ -74,18 +74,22 @@ module bugle_row_accumulator (
   logic [31:0] buffer_sum [LOOP_STAGES];
   logic [LOOP_STAGES-1:0] buffer_present;
   logic [LOOP_STAGES-1:0] buffer_open;
+  logic [LAST:1] buffer_open_q;
   logic [1:0] buffer_tag [LOOP_STAGES];
+
+  // Stage 0 of the open flags equals the tail token's present flag.
+  assign buffer_open = {buffer_open_q, buffer_present[0]};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_present <= '0;
-      buffer_open <= '0;
+      buffer_open_q <= '0;
       for (int stage = 0; stage < LOOP_STAGES; stage++) begin
         buffer_tag[stage] <= 2'd0;
       end
     end else if (advance) begin
       buffer_present <= {buffer_present[LAST-1:0], tail_token};
-      buffer_open <= {buffer_open[LAST-1:0] & ~{LAST{row_ends}}, tail_token};
+      buffer_open_q <= buffer_open[LAST-1:0] & ~{LAST{row_ends}};
       buffer_tag[0] <= row_tag + 2'd1;
       for (int stage = 1; stage < LOOP_STAGES; stage++) begin
         buffer_tag[stage] <= buffer_tag[stage - 1];
@@ -109,7 +113,7 @@ module bugle_row_accumulator (
   logic loop_present;
   logic [LOOP_STAGES-1:0] loop_open;
   logic [1:0] loop_tag [LOOP_STAGES];
-  logic [1:0] loop_slot [LOOP_STAGES];
+  logic [LOOP_STAGES-1:0][1:0] loop_slot;
   logic [31:0] feedback_sum;
   logic feedback_present;
 

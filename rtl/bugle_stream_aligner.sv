@@ -735,7 +735,6 @@ module bugle_stream_aligner
   logic [15:0] issue_delta_widths_q;
   logic [7:0] error_set_q;
   logic [2:0] count_nonzeros_q;
-  logic count_block_q;
   logic load_request_q;
   logic load_dictionary_q;
   logic load_window_q;
@@ -746,7 +745,6 @@ module bugle_stream_aligner
       issue_close_q <= 1'b0;
       error_set_q <= 8'd0;
       count_nonzeros_q <= 3'd0;
-      count_block_q <= 1'b0;
       load_request_q <= 1'b0;
       issue_row_q <= 32'd0;
       issue_row_start_q <= 1'b0;
@@ -767,7 +765,6 @@ module bugle_stream_aligner
       issue_man_width_q <= params_group_q.man_width;
       issue_delta_widths_q <= params_group_q.delta_widths;
       count_nonzeros_q <= issue_group ? group_q[10:8] : 3'd0;
-      count_block_q <= close_token;
       load_request_q <= live & (group_item_q == ITEM_HEADER) & (params_group_q.load_dictionary | params_group_q.load_window);
       error_set_q <= 8'd0;
       error_set_q[ERROR_LENGTH] <= live & is_group & length_error;
@@ -797,7 +794,7 @@ module bugle_stream_aligner
   assign issue_delta_widths = issue_delta_widths_q;
   assign error_set = error_set_q;
   assign count_nonzeros = count_nonzeros_q;
-  assign count_block = count_block_q;
+  assign count_block = issue_close_q;
   assign load_request = load_request_q;
   assign load_dictionary = load_dictionary_q;
   assign load_window = load_window_q;

@@ -65,10 +65,12 @@ route: cts
 grt: cts
 	$(ORFS) $(RESULTS)/5_1_grt.odb NUM_CORES=8
 
-# The ECO chooses its swaps on the filled database, in a session of its own,
-# and the final report applies them.
+# The fill stage adds delay cells where the routed database misses hold and
+# routes their nets again, on eight threads as routing does. The ECO then
+# chooses its swaps on the filled database, in a session of its own, and the
+# final report applies them.
 finish: route
-	$(ORFS) $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc
+	$(ORFS) $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc NUM_CORES=8
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) finish
 

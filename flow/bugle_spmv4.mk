@@ -26,3 +26,16 @@ export DIE_AREA = 0 0 208.224 131.760
 export BUGLE_WEST_WIDTH = 45.0
 export BUGLE_RING_COLUMN = 1
 export BUGLE_POINTER_COLUMN = 1
+
+# PLACEMENT
+# Each clock gate's flops follow each other on their scan chain, so that shift
+# links cross between gated clocks only where a chain enters a group. In r25 a
+# link from the accumulator into a result FIFO entry, whose gated clock arrives
+# 25 ps later, missed hold by 1.9 ps at FF.
+export BUGLE_SCAN_BY_GATE = 1
+
+# Repair keeps every slew 10% under the Liberty limit. The aligner's pointer
+# select nets run along the window column, and routed, one of them read up to
+# 324 ps at FF against the 320 ps limit that repair had met on estimated wires
+# (r25).
+export SLEW_MARGIN = 10

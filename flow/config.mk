@@ -24,6 +24,9 @@ export BUGLE_RING_COLUMN = 0
 # Whether the pointer copies are placed beside the window column
 # (flow/bit_slice.tcl).
 export BUGLE_POINTER_COLUMN = 0
+# Whether each clock gate's flops follow each other on their scan chain
+# (flow/scan_stitch.tcl).
+export BUGLE_SCAN_BY_GATE = 0
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 
 # MACROS
@@ -119,6 +122,11 @@ export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_ste
 # The stock metrics report after each stage times every path again, single
 # threaded, for figures that the hooks already print.
 export SKIP_REPORT_METRICS = 1
+
+# POST-ROUTE HOLD ECO
+# Endpoints that extraction of the routed database leaves under the hold target
+# get delay cells and an incremental route, in the fill stage's session.
+export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/route_eco.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl

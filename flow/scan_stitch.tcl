@@ -54,6 +54,41 @@ namespace eval bugle {
     return $order
   }
 
+  # Flops behind one clock gate follow each other, in rows from the group's
+  # first flop in the chain's order, so that only the link into each group
+  # crosses from one gated clock to another.
+  proc group_by_gate {order upwards row} {
+    set groups {}
+    foreach flop $order {
+      set gate [gate_of $flop]
+      if {$gate ne ""} {
+        dict lappend groups $gate $flop
+      }
+    }
+    set grouped {}
+    set done {}
+    foreach flop $order {
+      set gate [gate_of $flop]
+      if {$gate eq ""} {
+        lappend grouped $flop
+      } elseif {![dict exists $done $gate]} {
+        lappend grouped {*}[snake [dict get $groups $gate] $upwards $row]
+        dict set done $gate 1
+      }
+    }
+    return $grouped
+  }
+
+  # The clock net of a flop whose clock comes straight from a clock gate.
+  proc gate_of {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    return [$net getName]
+  }
+
   proc is_first_sync_stage {inst} {
     return [regexp {/stage_q\[0\]} [string map {\\ {}} [$inst getName]]]
   }
@@ -85,15 +120,20 @@ foreach inst [$block getInsts] {
 # chain runs north through the western half of its band and back south through the
 # eastern half, so that it starts and ends near its pins on the south edge.
 set bin [expr {round(5.4 * $scale)}]
+set row [[[lindex [$block getRows] 0] getSite] getHeight]
 set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $core_flops]
 set chains {}
 set count [llength $by_x]
 for {set chain 0} {$chain < 7} {incr chain} {
   set band [lrange $by_x [expr {$chain * $count / 7}] [expr {($chain + 1) * $count / 7 - 1}]]
   set half [expr {[llength $band] / 2}]
-  set order [concat [bugle::snake [lrange $band 0 [expr {$half - 1}]] 1 $bin] \
-    [bugle::snake [lrange $band $half end] 0 $bin]]
-  lappend chains $order
+  set north [bugle::snake [lrange $band 0 [expr {$half - 1}]] 1 $bin]
+  set south [bugle::snake [lrange $band $half end] 0 $bin]
+  if {$::env(BUGLE_SCAN_BY_GATE)} {
+    set north [bugle::group_by_gate $north 1 $row]
+    set south [bugle::group_by_gate $south 0 $row]
+  }
+  lappend chains [concat $north $south]
 }
 set half [expr {[llength $ring_flops] / 2}]
 set ring_by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $ring_flops]

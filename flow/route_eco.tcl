@@ -1,0 +1,136 @@
+# POST-ROUTE HOLD ECO
+# Hold repair before routing works on estimated wires, and extraction of the
+# routed database takes up to about 17 ps from a few endpoints, most of them
+# SRAM data pins whose clock arrives late through its routed leaf wire (r30).
+# Each endpoint still under the target gets a delay cell at its pin, the new
+# cells are legalized with every other cell locked, and only the nets they
+# touch are routed again. Slack is judged against the flow's own constraints,
+# with the extra SRAM hold margin, on this session's extraction.
+
+set eco_target 3
+set eco_setup_margin 20
+set eco_rounds 4
+set eco_cell HB1xp67_ASAP7_75t_L
+set block [ord::get_db_block]
+set scale [$block getDbUnitsPerMicron]
+
+proc eco_extract {} {
+  set spef $::env(RESULTS_DIR)/6_1_route_eco.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+}
+
+proc eco_worst {kind corner} {
+  set ends [find_timing_paths -path_delay $kind -scenes $corner -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    return "none"
+  }
+  return [format %.1f [get_property [lindex $ends 0] slack]]
+}
+
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/layer_rc.tcl
+define_process_corner -ext_model_index 0 X
+eco_extract
+puts "Route ECO start: setup [eco_worst max slow] ps at slow, hold [eco_worst min fast] ps at fast"
+
+# DELAY CELLS
+# Routing state is kept from here, so that only the nets that the new cells
+# touch are routed again.
+source $::env(FASTROUTE_TCL)
+remove_fillers
+global_route -start_incremental
+
+set touched {}
+set inserted 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  # Each search frees the paths of the one before, so endpoints are read first.
+  set misses {}
+  foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $eco_target \
+      -group_path_count 5000 -endpoint_path_count 1] {
+    lappend misses [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+  }
+  set pins {}
+  foreach miss $misses {
+    lassign $miss name hold
+    set setup [find_timing_paths -path_delay max -scenes slow -to [get_pins $name]]
+    if {[llength $setup] && [get_property [lindex $setup 0] slack] < $eco_setup_margin} {
+      puts "Route ECO $name: hold [format %.1f $hold] ps, setup too short for a delay cell"
+      continue
+    }
+    lappend pins $name
+  }
+  if {[llength $pins] == 0} {
+    break
+  }
+
+  foreach name $pins {
+    set pin [get_pins $name]
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend touched [[$iterm getNet] getName]
+    lassign [$iterm getAvgXY] found x y
+    incr inserted
+    insert_buffer -buffer_cell $eco_cell -load_pins $pin \
+      -location [list [expr {double($x) / $scale}] [expr {double($y) / $scale}]] \
+      -buffer_name route_eco_hold_$inserted -net_name route_eco_hold_net_$inserted
+  }
+  puts "Route ECO round $round: [llength $pins] endpoints under $eco_target ps, [llength $pins] delay cells"
+}
+
+# LEGALIZE
+# The new cells stand where insert_buffer put them, off the site grid, so each
+# first takes the nearest site of its row. Only the new cells may move, so no
+# routed cell leaves its wires.
+foreach inst [$block getInsts] {
+  if {![string match *route_eco_hold_* [$inst getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  foreach site_row [$block getRows] {
+    set box [$site_row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} {
+      continue
+    }
+    set pitch [$site_row getSpacing]
+    set x [expr {[$box xMin] + round(double($x - [$box xMin]) / $pitch) * $pitch}]
+    $inst setOrient [$site_row getOrient]
+    $inst setLocation $x [$box yMin]
+    break
+  }
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![string match *route_eco_hold_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# REROUTE
+foreach name [lsort -unique $touched] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+# The final stage's session has no routing settings, so the router's own
+# arguments are given here as the route stage gives them.
+detailed_route -output_drc $::env(REPORTS_DIR)/6_1_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+eco_extract
+puts "Route ECO end: $inserted delay cells on [llength [lsort -unique $touched]] nets,\
+  setup [eco_worst max slow] ps at slow, hold [eco_worst min fast] ps at fast"
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -10,10 +10,12 @@ ifeq ($(DESIGN),bugle_spmv)
 BUILD_DIR = build
 DESIGN_CONFIG_FILE = $(CURDIR)/flow/config.mk
 PREFIX =
+ROUTE_CORES = 8
 else ifeq ($(DESIGN),bugle_spmv4)
 BUILD_DIR = build/spmv4
 DESIGN_CONFIG_FILE = $(CURDIR)/flow/bugle_spmv4.mk
 PREFIX = u_core/
+ROUTE_CORES = 12
 else
 $(error DESIGN must be bugle_spmv or bugle_spmv4)
 endif
@@ -56,21 +58,23 @@ place:
 cts: place
 	$(ORFS) cts
 
-# Routing runs on eight threads, the rest of the flow on four. Each stage keeps
-# its count, so that a run repeats exactly.
+# Routing runs on eight threads for the three-lane macro and twelve for the
+# derivative, whose detailed route took 52 min on eight (r25), and the rest of
+# the flow on four. Each stage keeps its count, so that a run repeats exactly,
+# and the two macros' detailed routes never run at the same time.
 route: cts
-	$(ORFS) route NUM_CORES=8
+	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
 
 # Global routing alone, to judge a floorplan before detailed routing.
 grt: cts
-	$(ORFS) $(RESULTS)/5_1_grt.odb NUM_CORES=8
+	$(ORFS) $(RESULTS)/5_1_grt.odb NUM_CORES=$(ROUTE_CORES)
 
 # The fill stage adds delay cells where the routed database misses hold and
-# routes their nets again, on eight threads as routing does. The ECO then
+# routes their nets again, on as many threads as routing. The ECO then
 # chooses its swaps on the filled database, in a session of its own, and the
 # final report applies them.
 finish: route
-	$(ORFS) $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc NUM_CORES=8
+	$(ORFS) $(RESULTS)/6_1_fill.odb $(RESULTS)/6_1_fill.sdc NUM_CORES=$(ROUTE_CORES)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) finish
 
@@ -129,12 +133,13 @@ paths:
 		RUN_LOG_NAME_STEM=3_9_path_classes
 
 # RELEASE NETLIST
-# After a change to shared RTL, flow or checks, the three-lane netlist must stay
-# equal to release 1.0's. The release is synthesised from its tag in a folder of
-# its own and the two netlists are compared without their source attributes.
-RELEASE_TAG = v1.0
-RELEASE_DIR = $(CURDIR)/build/release/$(RELEASE_TAG)
-RELEASE_NETLIST = $(RELEASE_DIR)/build/flow/results/asap7/bugle_spmv/base/1_2_yosys.v
+# After a change to shared RTL, flow or checks, each macro's netlist must stay
+# equal to that of its last release, v1.1 for both. The release is synthesised
+# from its tag in a folder of its own and the two netlists are compared without
+# their source attributes.
+RELEASE_TAG = v1.1
+RELEASE_DIR = $(CURDIR)/build/release/$(RELEASE_TAG)/$(DESIGN)
+RELEASE_NETLIST = $(RELEASE_DIR)/$(BUILD_DIR)/flow/results/asap7/$(DESIGN)/base/1_2_yosys.v
 
 .PHONY: release-match
 
@@ -142,7 +147,7 @@ release-match: synth
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)
 	git archive $(RELEASE_TAG) | tar -x -C $(RELEASE_DIR)
-	$(MAKE) -C $(RELEASE_DIR) synth
+	$(MAKE) -C $(RELEASE_DIR) DESIGN=$(DESIGN) synth
 	python3 checks/netlist_match.py $(RELEASE_NETLIST) $(RESULTS)/1_2_yosys.v
 
 # SIMULATION CHECKS

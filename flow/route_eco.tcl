@@ -2,10 +2,11 @@
 # Hold repair before routing works on estimated wires, and extraction of the
 # routed database takes up to about 17 ps from a few endpoints, most of them
 # SRAM data pins whose clock arrives late through its routed leaf wire (r30).
-# Each endpoint still under the target gets a delay cell at its pin, the new
-# cells are legalized with every other cell locked, and only the nets they
-# touch are routed again. Slack is judged against the flow's own constraints,
-# with the extra SRAM hold margin, on this session's extraction.
+# Each endpoint that misses hold gets delay cells at its pin until it reads
+# the target, the new cells are legalized with every other cell locked, and
+# only the nets they touch are routed again. Slack is judged against the
+# flow's own constraints, with the extra SRAM hold margin, on this session's
+# extraction. A database with no miss is written as it was read.
 
 set eco_target 3
 set eco_setup_margin 20
@@ -36,7 +37,12 @@ set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/layer_rc.tcl
 define_process_corner -ext_model_index 0 X
 eco_extract
-puts "Route ECO start: setup [eco_worst max slow] ps at slow, hold [eco_worst min fast] ps at fast"
+set eco_hold [eco_worst min fast]
+puts "Route ECO start: setup [eco_worst max slow] ps at slow, hold $eco_hold ps at fast"
+if {$eco_hold eq "none" || $eco_hold >= 0} {
+  puts "Route ECO end: no hold miss, database unchanged"
+  return
+}
 
 # DELAY CELLS
 # Routing state is kept from here, so that only the nets that the new cells
@@ -47,12 +53,19 @@ global_route -start_incremental
 
 set touched {}
 set inserted 0
+set repaired {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   # Each search frees the paths of the one before, so endpoints are read first.
+  # The first round takes the misses, and later ones those of them still under
+  # the target.
   set misses {}
   foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $eco_target \
       -group_path_count 5000 -endpoint_path_count 1] {
-    lappend misses [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    set name [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {$round == 1 ? $slack < 0 : [lsearch -exact $repaired $name] >= 0} {
+      lappend misses [list $name $slack]
+    }
   }
   set pins {}
   foreach miss $misses {
@@ -67,6 +80,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   if {[llength $pins] == 0} {
     break
   }
+  lappend repaired {*}$pins
 
   foreach name $pins {
     set pin [get_pins $name]
@@ -79,6 +93,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
       -buffer_name route_eco_hold_$inserted -net_name route_eco_hold_net_$inserted
   }
   puts "Route ECO round $round: [llength $pins] endpoints under $eco_target ps, [llength $pins] delay cells"
+}
+
+if {$inserted == 0} {
+  utl::error FLW 944 "Route ECO: hold misses at [eco_worst min fast] ps, and no endpoint allows a delay cell."
 }
 
 # LEGALIZE

@@ -661,6 +661,20 @@ repair. The port registers of each clock must arrive within 5% of the period
 or 30 ps of that mean, and the clock slew at every register must be at most
 60 ps at the typical corner.
 
+Hold is repaired in three steps, each against more than sign-off's 10 ps of
+uncertainty at FF:
+
+- After the tree and at global route, repair aims 8 ps above that, and
+  10 ps more at the SRAM data and address pins, because extraction of the
+  routed database takes up to about 17 ps from an SRAM pin whose clock
+  arrives through a long routed leaf wire (r30).
+- After detailed routing, the fill stage extracts the routed database. Each
+  endpoint that then misses hold, with the SRAM margin, gets delay cells
+  (``HB1xp67``) at its pin until it reads 3 ps, where its setup path keeps
+  20 ps, and only the nets of the new cells are routed again.
+- The swap ECO then trades cells for their footprint twins (SLVT to LVT,
+  buffers to hold buffers) on endpoints under 3 ps.
+
 Four-lane derivative
 --------------------
 
@@ -958,3 +972,11 @@ acknowledge synchroniser. ``bugle_config_ring`` takes no lane parameter and
 no type from the package, so none of them depends on ``LANES``. The other
 10,619 flip-flops are on ``clk`` and make seven chains of 1,517 each. The
 stitch of the first placement will confirm these lengths.
+
+The 40 result FIFO entries each have their own clock gate, whose branch
+arrives up to about 25 ps after the ungated registers at FF. In
+``bugle_spmv4`` the flip-flops behind one gate follow each other on their
+chain, in rows from the first of them in the chain's own order, so a chain
+crosses from one clock branch to another only where it enters an entry. On
+the global placement of r30 this leaves 46 such links in place of 863. The
+three-lane macro keeps the chain order of release 1.0.

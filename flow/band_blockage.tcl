@@ -103,3 +103,52 @@ dict for {lane box} $dictionaries {
   utl::info FLW 941 [format "Channel blockage of lane %d at %d%%: x %.2f to %.2f, y %.2f to %.2f." \
     $lane $channel_density $channel_west $channel_east $low $high]
 }
+
+# MULTIPLIER ROW SEGMENTS
+# A lane with a neighbour east of it in its row keeps its multiplier in its row
+# segment, west of that neighbour's dictionary, by an inclusive region. Without
+# it, 11.4% of lane 0's multiplier stood outside its segment in the three-lane
+# build of the cleaned RTL, into the south-west corner and the band.
+if {$::env(BUGLE_MULTIPLIER_REGION)} {
+  dict for {lane box} $dictionaries {
+    lassign [bugle::lane_slot $lane $lanes] side column
+    set stop ""
+    dict for {other other_box} $dictionaries {
+      lassign [bugle::lane_slot $other $lanes] other_side other_column
+      if {$other_side eq $side && $other_column == $column + 1} {
+        set stop [expr {[lindex $other_box 0] - $halo}]
+      }
+    }
+    if {$stop eq ""} {
+      continue
+    }
+    set start $core_x0
+    foreach other [dict keys $dictionaries] {
+      lassign [bugle::lane_slot $other $lanes] other_side other_column
+      if {$other_side eq $side && $other_column == $column - 1} {
+        utl::error FLW 945 "Lane $lane has a west neighbour in its row, which no floorplan of this block has."
+      }
+    }
+    if {[lindex $box 3] > ($core_y0 + $core_y1) / 2} {
+      set low [expr {$band_north + $row}]
+      set high $core_y1
+    } else {
+      set low $core_y0
+      set high [expr {$band_south - $row}]
+    }
+    set region [odb::dbRegion_create $block "lane_${lane}_multiplier"]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [expr {round($start * $scale)}] [expr {round($low * $scale)}] \
+      [expr {round($stop * $scale)}] [expr {round($high * $scale)}]
+    set group [odb::dbGroup_create $region "lane_${lane}_multiplier"]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string first "u_lane\[$lane\].u_mul/" [bugle::local_name [string map {\\ {}} [$inst getName]]]] == 0} {
+        $group addInst $inst
+        incr members
+      }
+    }
+    utl::info FLW 946 [format "Lane %d multiplier region: %d cells, x %.2f to %.2f, y %.2f to %.2f." \
+      $lane $members $start $stop $low $high]
+  }
+}

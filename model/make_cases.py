@@ -573,6 +573,18 @@ def case_errors(lanes):
     row += 10
     follow()
 
+    # KIND ERROR AT THE BLOCK END
+    # One beat of four 5-byte groups, the last ending at byte 32. The aligner takes
+    # them on four edges after the header, so the second group's error reaches the
+    # discard request while the pointer waits to close the block.
+    block = Block(delta_widths=(4, 6, 8, 9), first_row=row)
+    opening, bad, ending, last = (nonzero_group_bytes([nonzero], block)
+                                  for nonzero in ((3, 17, False), (2, 40, False), (1, 9, True), (6, 21, True)))
+    block.groups = [opening, bad[:1] + bytes([bad[1] | 0x08]) + bad[2:], ending, last]
+    parts.append(block)
+    row += 10
+    follow()
+
     errors = ERROR_LENGTH | ERROR_KIND | ERROR_ROW_END | ERROR_COLUMN | ERROR_OPEN_ROW
     return Case(parts=parts, errors=errors)
 
@@ -975,10 +987,38 @@ def random_parts(rng, count, lanes, first_row=0, seed_offset=0):
     return parts
 
 
+def closing_blocks(rng, count, lanes, first_row):
+    """Blocks of one row each, whose last group ends the row at byte 32 of the tlast beat.
+
+    Row-skip groups ahead of the row move its groups by 3 bytes each until the
+    last one ends the beat.
+    """
+    blocks = []
+    while len(blocks) < count:
+        nonzeros = random_rows(rng, 1, (2, 10), Block(delta_widths=(4, 6, 8, 9)))
+        for skips in range(6):
+            block = Block(delta_widths=(4, 6, 8, 9), first_row=first_row + 100 * len(blocks), split="full",
+                          last_fill=32)
+            block.rows = [Skip(rng.randint(1, 9)) for _ in range(skips)] + nonzeros
+            try:
+                encode(block, lanes)
+            except ValueError:
+                continue
+            blocks.append(block)
+            break
+    return blocks
+
+
 def case_random(lanes):
     rng = random.Random(1009)
     parts = random_parts(rng, 24, lanes)
     parts[7].first_row = 0xFFFFFFF8
+
+    # The backpressure run holds res_tready low from cycle 700, about when the first
+    # block's loads end. Each of the 48 blocks after it ends its only row with its
+    # last group at byte 32, so the last credit goes to such a group and the block's
+    # close token waits for a credit.
+    parts[1:1] = closing_blocks(random.Random(1014), 48, lanes, 0x40000000)
     return Case(parts=parts)
 
 

@@ -783,6 +783,39 @@ def test_cases_fill_groups_to_four_lanes():
     assert set(range(1, 10)) <= lengths and max(lengths) > 16
 
 
+def block_groups(beats):
+    """(start, H0, H1) of each group of one block."""
+    data = b"".join(beat for beat, _ in beats)
+    groups = []
+    position = 12
+    while position < len(data):
+        if data[position] == 0:
+            position = (position // 32 + 1) * 32
+            continue
+        groups.append((position, data[position], data[position + 1]))
+        position += data[position] & 0x3F
+    return groups
+
+
+@pytest.mark.parametrize("lanes", [3, 4])
+def test_blocks_that_end_at_the_beat_end(lanes):
+    # Random case: 48 blocks of one row each, ended by the last group at byte 32
+    beats, _, spans, _ = encode_case(CASES["random"](lanes), lanes)
+    for first, count, _, _ in spans[1:49]:
+        groups = block_groups(beats[first:first + count])
+        ends = [index for index, (_, h0, h1) in enumerate(groups) if h0 >> 6 == 0 and h1 >> 4]
+        start, h0, h1 = groups[-1]
+        assert ends == [len(groups) - 1] and (h1 >> 4).bit_count() == 1
+        assert start + (h0 & 0x3F) == 32 * count
+
+    # Errors case: one beat whose second group has H1 bit 3 set
+    beats, _, spans, _ = encode_case(CASES["errors"](lanes), lanes)
+    first, count, _, _ = spans[-2]
+    groups = block_groups(beats[first:first + count])
+    assert count == 1 and [h1 & 8 for _, _, h1 in groups] == [0, 8, 0, 0]
+    assert groups[-1][0] + (groups[-1][1] & 0x3F) == 32
+
+
 def test_lost_state_block_is_long_enough():
     for lanes in (3, 4):
         assert longest_good_block(CASES["framing_9"](lanes).parts, lanes) >= LOST_STATE_BEATS

@@ -67,6 +67,12 @@ what = "constant_output"
 names = ["res_tlast"]
 reason = "every result is one whole transfer, so res_tlast is tied to 1 on every beat and marks no block end"
 
+# COVERAGE
+[[coverage.exclude]]
+module = "bugle_stream_aligner"
+text = ["default: begin"]
+reason = "state_q leaves reset as STATE_HEADER and every arm of the state machine assigns one of its five states. Codes 5 to 7 come only from scan shift in the netlist, and the default arm returns them to STATE_HEADER."
+
 # HAND-OFF VIEWS
 # The LEF abstract and the Liberty views at SS and FF are committed under views/
 # from the closing run, and must match what `make views` builds.

@@ -1014,12 +1014,27 @@ def case_random(lanes):
     parts = random_parts(rng, 24, lanes)
     parts[7].first_row = 0xFFFFFFF8
 
+    # BLOCKS AHEAD OF THE FIRST STALL
     # The backpressure run holds res_tready low from cycle 700, about when the first
-    # block's loads end. Each of the 48 blocks after it ends its only row with its
-    # last group at byte 32, so the last credit goes to such a group and the block's
-    # close token waits for a credit.
-    parts[1:1] = closing_blocks(random.Random(1014), 48, lanes, 0x40000000)
-    return Case(parts=parts)
+    # block's loads end, and counts the results held at the stall. Two rejected groups
+    # come first: a kind error inside a row, whose close token keeps the row's credit,
+    # and a block's only group, of length 40, whose credit returns. Each of the 48
+    # blocks after them ends its only row with its last group at byte 32, so the last
+    # credit goes to such a group and the block's close token waits for a credit.
+    extra = random.Random(1014)
+    inside = Block(delta_widths=(4, 6, 8, 9), first_row=0x3F000000)
+    inside.rows = random_rows(extra, 4, (2, 8), inside)
+    groups = groups_of(inside, lanes)
+    index = _mid_row_group(groups)
+    groups[index] = groups[index][:1] + bytes([groups[index][1] | 0x08]) + groups[index][2:]
+    inside.groups = groups
+
+    alone = Block(delta_widths=(4, 6, 8, 9), first_row=0x3F000100)
+    alone.rows = random_rows(extra, 1, (2, 8), alone)
+    alone.groups = [_set_length(groups_of(alone, lanes)[0], 40)]
+
+    parts[1:1] = [inside, alone] + closing_blocks(extra, 48, lanes, 0x40000000)
+    return Case(parts=parts, errors=ERROR_LENGTH | ERROR_KIND | ERROR_OPEN_ROW)
 
 
 # CORE RESETS

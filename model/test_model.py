@@ -799,9 +799,12 @@ def block_groups(beats):
 
 @pytest.mark.parametrize("lanes", [3, 4])
 def test_blocks_that_end_at_the_beat_end(lanes):
-    # Random case: 48 blocks of one row each, ended by the last group at byte 32
+    # Random case: two blocks with rejected groups, then 48 blocks of one row each,
+    # ended by the last group at byte 32
     beats, _, spans, _ = encode_case(CASES["random"](lanes), lanes)
-    for first, count, _, _ in spans[1:49]:
+    assert sum(h1 & 8 for _, _, h1 in block_groups(beats[spans[1][0]:spans[1][0] + spans[1][1]])) == 8
+    assert [h0 & 0x3F for _, h0, _ in block_groups(beats[spans[2][0]:spans[2][0] + spans[2][1]])] == [40]
+    for first, count, _, _ in spans[3:51]:
         groups = block_groups(beats[first:first + count])
         ends = [index for index, (_, h0, h1) in enumerate(groups) if h0 >> 6 == 0 and h1 >> 4]
         start, h0, h1 = groups[-1]

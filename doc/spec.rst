@@ -36,7 +36,11 @@ which at 1.0 GHz is 3 G nonzeros/s for ``bugle_spmv`` and 4 G nonzeros/s for
 ``bugle_spmv4``. That rate needs full groups, and a group ends at most one
 row, so it holds while no two row ends are fewer than ``LANES`` nonzeros
 apart. Rows of three nonzeros run at three a cycle in either macro, and rows
-of one at one a cycle.
+of one at one a cycle. Each block also takes two cycles beyond its groups, one
+for its header and one for its close token, and every padded beat end inside a
+block takes one more. A block of *G* full groups therefore runs at
+``LANES`` x *G* / (*G* + 2) nonzeros a cycle, which is within 1% of the full
+rate only from 198 groups up.
 
 Each row's sum leaves on the 64-bit result stream (``res_``) in row order.
 Empty rows give no result.
@@ -434,8 +438,10 @@ one register at E29 and the counter sees it at E30. The round trip is
 therefore 32 cycles, and the FIFO's 40 entries leave 8 to spare. The
 three-lane tree keeps the same 7 stages, with *p2* delayed beside the first
 adder. A fifth lane would add a third tree level of 3 stages and still fit,
-but its groups would need a count field wider than H1's three bits allow
-(at most 4 nonzeros), so this format serves three and four lanes.
+but its groups would not. H1's three count bits could hold 5, but H1 has
+end-of-row flags and H2 delta codes for four nonzeros only, and a group of five
+could be 29 bytes, more than the 24-byte group register. This format therefore
+serves three and four lanes.
 
 A row that is still open when the matrix source pauses holds up to four
 finished rows in the accumulator's loop, and each keeps its credit. With 40

@@ -169,9 +169,12 @@ The write pointer names the entry that the next result takes. That entry
 holds an unread result only while all 40 entries are stored, and the FIFO
 never gets there:
 
-- A result holds its credit from issue until it leaves on ``res_``, and the
-  aligner has 40 credits, so the entries and the output register hold at
-  most 40 results together.
+- A result's credit is reserved at the aligner's pointer stage, two edges
+  before issue, and comes back one cycle after the result leaves on
+  ``res_``. The aligner's counter (6 bits) resets to 40, the same
+  ``RESULT_FIFO_DEPTH`` that sizes the FIFO, and ``LANES`` changes neither,
+  so at both lane counts the entries and the output register hold at most
+  40 results together.
 - The output register loads whenever it is empty and an entry is stored. The
   entries can therefore hold a result with the register empty for only the
   one cycle after a write into an empty FIFO, and with the register full
@@ -188,5 +191,8 @@ Verdict
 ~~~~~~~
 
 The mutant is equal to the design at the ports, and we leave it listed as a
-survivor. The argument rests on the credit count being equal to the FIFO
-depth, so it must be read again if either changes.
+survivor. The argument needs no more credits than FIFO entries. With 41
+credits the 40 entries can all hold unread results beside a full output
+register, and entry 20 can then be overwritten, so the argument must be read
+again if either number changes. The ``backpressure`` run holds ``res_tready``
+low until the engine stalls and checks that exactly 40 results are held.

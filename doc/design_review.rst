@@ -13,7 +13,9 @@ band and channel blockages (5798b12) only, worked on the scripts and on the
 routed database of r22. D1 and D2 come from a review of the plan's four-lane
 derivative, and V1 to V3 from a fifth review, of the specification's
 four-lane sections only, by a reviewer who had no part in them and worked each
-case from the requirements, the specification and the reference model. The
+case from the requirements, the specification and the reference model. W1
+to W7 come from the findings of the four-lane first pass, worked on the RTL,
+the specification, the scripts and run records r25 to r30 only. The
 column "covered by" names a
 testbench run (``+test=NAME``) or a flow run; the status of each run is in the
 README.
@@ -289,7 +291,16 @@ README.
        multiplier cells, and 8 um2 of decoder and gather cells.
      - Open. The blockage holds the band at 35% only; the check does not
        test what the band holds.
-     - r22 (routed database read by the review).
+     - r22 (routed database read by the review). Still open at both lane
+       counts, on the placed databases and counting each cell at its centre.
+       r29 (three lanes, the same band of 1,115 um2): 123.9 um2 of
+       accumulator, 60.2 um2 of tree, 16.7 um2 of multiplier and 5.9 um2 of
+       decoder and gather cells. r30 (four lanes, the band under the blockage,
+       x 83.83 to 128.39 um and y 45.51 to 86.25 um, 1,815 um2): 197.8 um2
+       of tree cells and none of the accumulator, 9.3 um2 of multiplier, 87.7
+       um2 of gather, decoder, extractor and load-unit cells and 54.2 um2 of
+       buffers outside the units. The region check counts the band in the
+       centre region from x 91.15 um at four lanes as well.
    * - U4
      - minor
      - The specification gave trial C's figures (48.3% and 43.8%) as the
@@ -365,4 +376,110 @@ README.
      - Fixed in the specification (Power and layers): strap widths and an
        estimate of about 1.4% scaled from r22's 1.08%.
      - r25, the sign-off command's ``ir`` check.
-
+   * - W1
+     - minor
+     - A group whose header is rejected, and the cycles a block costs beyond
+       its groups. No run could tell whether a rejected group keeps or
+       returns its result-FIFO credit, and the specification gave the
+       sustained rate without the block's own cycles.
+     - Credits: no fault. The aligner reserves a credit for every group at
+       its pointer stage, rejected or not. At issue a rejected group becomes
+       a close token, which keeps the credit only if it ends an open row (that
+       row's result leaves with the open-row bit), and the block's later items
+       in the funnel are filtered and return theirs. The ``backpressure`` run
+       now holds ``res_tready`` low until the engine stalls and checks, from
+       the ring's row count, that exactly 40 results are held, after a kind
+       error inside a row and a block whose only group has length 40. Block
+       cost: one cycle for the header and one for the close token, plus one
+       for every padded beat end inside the block, so a block of *G* full
+       groups at four lanes runs at 4 *G* / (*G* + 2) nonzeros a cycle, and
+       990 per lane per 1,000 cycles needs 198 groups a block. Fixed in the
+       specification (Operation).
+     - ``backpressure``: 40 results held at the stall at both lane counts
+       (bench run). The workload figure (4,000 per 1,000 cycles, r25, r30) is
+       measured inside one block of 2,112 groups, so no run checks the block
+       cost.
+   * - W2
+     - minor
+     - The specification said that a fifth lane's groups would need a count
+       field wider than H1's three bits allow (at most 4 nonzeros). Three
+       bits hold 0 to 7. The aligner takes H1 bits 2:0 as the count and
+       accepts 1 to 4, H1 bit 3 is a kind error, the field extractor reads
+       the flags from H1 bits 7:4, and the model does the same. T7 repeats
+       the old reading.
+     - Fixed in the specification (Sizes and margins): the count bits could
+       hold 5, but H1 has end-of-row flags and H2 delta codes for four
+       nonzeros only, and a group of five could be 29 bytes against the
+       24-byte group register. The header table was already right.
+     - Text only. ``errors``: at four lanes a group with a count of 5 sets
+       the kind bit.
+   * - W3
+     - minor
+     - The aligner's west strip can be crowded while the floorplan check
+       passes, because the check counts only the share of a unit's cells
+       outside its region, and the aligner's region runs to x 60.60 um.
+     - Open. No check limits local density. On r30's placed database, in
+       bins of 10.98 x 10.62 um across the strip west of the rows' halo
+       (x 2.16 to 46.06 um) and counting clipped cell area, the worst bin
+       (x 13.14 to 24.11 um, y 34.02 to 44.64 um) is 69.0% full, all of it
+       aligner. That column holds 67.3 to 69.0% from y 34.02 to 76.50 um, and
+       the bins west of it 61.8 to 62.7%, against the placement density of
+       0.60.
+       The strip over the ``mat_`` pins is 55.8% full (1,821 of 3,262 um2,
+       1,591 um2 of it aligner and 97 um2 of lane 0's multiplier), and the
+       strip's corners 29.6% and 35.9%.
+     - r30 (placed database read by the review); r30 routed it with no router
+       violation.
+   * - W4
+     - minor
+     - The four-lane macro puts the multipliers of lanes 0 and 2 in the west
+       strip's corners beside their channels, and the specification gave the
+       corners as 71% and 69% full after the scan swap.
+     - Open, with room to spare. Those figures are each multiplier's need at
+       0.60 against its corner. On r30's placed database lane 0's multiplier
+       (484.0 um2) has 482.0 um2 in its row segment (x 2.16 to 91.15 um,
+       y 86.52 to 129.60 um): 333.0 in the north-west corner, 96.3 in the
+       strip beside the north row, which is the aligner's, 48.9 in its
+       channel and 3.9 in the gap. Lane 2's (482.9 um2) has 479.3 in its
+       segment: 373.6 in the south-west corner, 53.2 in its channel and 52.5
+       in the gap. All cells fill 39.4% and 46.1% of the segments' free area
+       and 29.6% and 35.9% of the corners. No check holds a multiplier to its
+       corner rather than its segment.
+     - r30 (placed database read by the review; the floorplan check gives 1.0%
+       and 1.1% outside).
+   * - W5
+     - minor
+     - The argument for mutant 90 (Surviving mutants) rests on the number of
+       credits equalling the FIFO depth. It said that a result holds its
+       credit from issue.
+     - Checked in the RTL at both lane counts. ``RESULT_FIFO_DEPTH`` is 40 in
+       the package whatever ``LANES`` is, the aligner's credit counter is
+       ``$clog2(41)`` = 6 bits and resets to it, and the FIFO takes its
+       depth from it. The credit is reserved at the pointer stage and comes
+       back a cycle after the result leaves. The argument needs no more
+       credits than entries: with 41, the entries and the output register
+       hold 41 results and entry 20 can hold an unread one. Text fixed.
+     - ``backpressure``: 40 results held at the stall (bench run). A scratch
+       aligner that resets the counter to 41 holds 41 there and fails.
+   * - W6
+     - minor
+     - Three branches of the aligner's state machine were not reached in the
+       four-lane coverage of r30: ``if (discard_hit)`` in ``STATE_CLOSE``,
+       the close token waiting for a credit, and the ``default`` item.
+     - Fixed. ``errors`` has a one-beat block of four 5-byte groups whose
+       second group sets H1 bit 3, so its discard request arrives while the
+       pointer waits in ``STATE_CLOSE`` after the last group ends at byte 32.
+       ``random`` has 48 one-row blocks, each ended by its last group at byte
+       32, where the backpressure run's stall takes the last credit. The
+       ``default`` item needs a state code of 5 to 7, which only scan shift
+       in the netlist gives, and is excluded from coverage with that reason.
+     - ``errors``, ``ring`` and ``backpressure``; coverage with the
+       exclusion, 880 of 880 lines and 346 of 346 branches at three lanes and
+       888 of 888 and 343 of 343 at four (bench and coverage run on 032d258).
+   * - W7
+     - minor
+     - U3 at four lanes: the region check counts the band under its blockage
+       in the tree and accumulator's region.
+     - Open, as U3. At four lanes the tree has 197.8 um2 in the band and the
+       accumulator none.
+     - r29 and r30 (placed databases), in U3.

@@ -142,6 +142,16 @@ The lanes' generate loops change the netlist that the mutants are drawn
 from, so the four-lane draw holds other mutants under the same numbers. It
 contains neither of the two three-lane survivors. One mutant survives.
 
+A control mutant of that draw inverts ``config_valid_q`` in the ring
+(``rtl/bugle_config_ring.sv:139``). The core's copy of the configuration is
+then valid on alternate cycles only, so clear is applied on every other cycle.
+Only the ``errors`` run shows it, in the lost state, where the signature bit
+is set on every cycle, and only when the snapshot follows a handshake round
+of an even number of core cycles. With the 10.37 ns ring a round is 31 core
+cycles and now and then 32, so the catch rested on where the capture fell,
+and it was lost when the errors case grew. The ``errors`` run therefore uses
+the 10.006 ns ring, whose rounds are 30 core cycles.
+
 Result FIFO entry written without a result
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -475,7 +475,7 @@ README.
        in the netlist gives, and is excluded from coverage with that reason.
      - ``errors``, ``ring`` and ``backpressure``; coverage with the
        exclusion, 880 of 880 lines and 346 of 346 branches at three lanes and
-       888 of 888 and 343 of 343 at four (bench and coverage run on 032d258).
+       888 of 888 and 343 of 343 at four (bench and coverage run on fddc91c).
    * - W7
      - minor
      - U3 at four lanes: the region check counts the band under its blockage

@@ -10,12 +10,10 @@ ifeq ($(DESIGN),bugle_spmv)
 BUILD_DIR = build
 DESIGN_CONFIG_FILE = $(CURDIR)/flow/config.mk
 PREFIX =
-ROUTE_CORES = 8
 else ifeq ($(DESIGN),bugle_spmv4)
 BUILD_DIR = build/spmv4
 DESIGN_CONFIG_FILE = $(CURDIR)/flow/bugle_spmv4.mk
 PREFIX = u_core/
-ROUTE_CORES = 12
 else
 $(error DESIGN must be bugle_spmv or bugle_spmv4)
 endif
@@ -58,10 +56,12 @@ place:
 cts: place
 	$(ORFS) cts
 
-# Routing runs on eight threads for the three-lane macro and twelve for the
-# derivative, whose detailed route took 52 min on eight (r25), and the rest of
-# the flow on four. Each stage keeps its count, so that a run repeats exactly,
-# and the two macros' detailed routes never run at the same time.
+# Routing runs on twelve threads and the rest of the flow on four. The
+# derivative's detailed route took 52 min on eight (r25). Each stage keeps its
+# count, so that a run repeats exactly, and the two macros' detailed routes
+# never run at the same time.
+ROUTE_CORES = 12
+
 route: cts
 	$(ORFS) route NUM_CORES=$(ROUTE_CORES)
 

@@ -5,9 +5,11 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 # and writes the list, and the final report's hook applies it, because
 # extraction re-encodes the wires and drops the router's patch shapes in the
 # session that writes the database. Margins are in ps above the flow's own
-# extraction.
+# extraction. The setup margin covers the pointer loop, which lost 12 ps
+# between the tree and routing in the four-lane macro (r32) and so reaches the
+# ECO with less than the 20 ps that it needs against run-to-run spread.
 
-set eco_setup_margin 5
+set eco_setup_margin 20
 set eco_hold_margin 3
 set eco_slvt_ceiling 0.20
 set eco_rounds 6

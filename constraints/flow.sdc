@@ -14,3 +14,11 @@ set_false_path -from [get_ports scan_en]
 # fast corner after the route-stage repair has met them (run r09), so the flow
 # repairs those pins against 10 ps more hold uncertainty than sign-off uses.
 set_clock_uncertainty -hold 20 [get_pins "$::env(BUGLE_PREFIX)u_lane*/u_macro/clk"]
+
+# FANOUT
+# Only the flow limits fanout, where the build sets BUGLE_MAX_FANOUT, so that
+# repair splits high-fanout select nets whose routed wires are slower than
+# their estimate.
+if {[info exists ::env(BUGLE_MAX_FANOUT)]} {
+  set_max_fanout $::env(BUGLE_MAX_FANOUT) [current_design]
+}

@@ -323,6 +323,60 @@ Note these limits of the check:
   the ``mat_tdata`` pins. It shows that the script's placement survived, not
   that the placement is right.
 
+Static drop at three and four lanes
+-----------------------------------
+
+Both macros have the same grid at the same pitches, counted from the core
+origin. The M1 and M2 rails reach the grid only where a core M5 strap crosses
+them, through a single-cut stack from M2 to M5. Between the two SRAMs of a
+channel the rails run 7.8 um from halo to halo, and the halos cut every M5
+strap that falls inside them, so each rail of a channel is fed by one or two
+stacks, depending on where the channel falls on the 5.4 um M5 pitch. The
+sign-off command's worst node lies on such a rail in both macros.
+
+We ran the final report's grid analysis again on the routed databases of r29
+(``bugle_spmv``, release 1.0's layout) and r30 (``bugle_spmv4``, first pass),
+and read the sign-off command's maps of the same runs:
+
+===============  ====  ====  =====================  ===========================
+macro            run   rail  flow's own analysis    sign-off ``ir``
+                             (SS, 0.63 V)           (TT workload, 0.70 V)
+===============  ====  ====  =====================  ===========================
+``bugle_spmv``   r29   VDD   16.91 mV, 2.68%        7.57 mV, 1.08%
+``bugle_spmv``   r29   VSS   17.53 mV, 2.78%        5.89 mV, 0.84%
+``bugle_spmv4``  r30   VDD   16.67 mV, 2.65%        5.50 mV, 0.79%
+``bugle_spmv4``  r30   VSS   18.57 mV, 2.95%        5.86 mV, 0.84%
+===============  ====  ====  =====================  ===========================
+
+- The sign-off figure is the worse rail. It fell from 1.08% to 0.84% only
+  because r29's VDD hot spot has no match in r30. VSS is the same in both.
+- In both, the worst VDD node is a level-6 BUFx12 of the ``clk`` tree (24 to
+  27 uA) at the west end of a channel rail in the north row, 4 to 5 um from
+  the rail's single feed. In r29 it stands between lane 0's x window and lane
+  1's dictionary, where the rail carries 59.1 uA and the channel 1,123 uA. In
+  r30 it stands in lane 0's channel, whose rail carries 34.3 uA and whose
+  channel 746 uA. The busiest channel of r30 (1,129 uA) happens to get two
+  stacks per rail and reads 4.01 mV.
+- The drop along the rail matches the rails' own resistance (27.9 ohm/um for
+  M1 and M2 together) times each load's current and distance from the feed:
+  4.59 mV in r29 and 3.14 mV in r30, against 4.28 and 3.15 mV in the maps.
+- Power density, grid and sources do not explain it. The die grew 18.8% and
+  the power 20.6%, so the density differs by 1.5%. The M8 and M9 pitch is
+  10.8 um in both, and both tools feed the same M9 pin straps.
+- The flow's own analysis uses vectorless power at SS (119.6 and 143.5 mW)
+  and finds its worst nodes among lane 0's multiplier cells. On it the worse
+  rail rises from 2.78% to 2.95% at four lanes, close to the 3% limit. It is
+  not the sign-off figure, but it shows that with SS power the margin is
+  small.
+
+The worst node therefore follows where the clock tree's buffers land against
+the channels' M5 straps, and moves with any change of placement. The
+specification's estimate of about 1.4% scaled the three-lane figure with
+total power. More M5 in the SRAM channels would remove the single-fed rails,
+as record r12 also found. The sources and the M8 and M9 resistance, which
+r12 found to move neither figure, were not tried again, and no run used bump
+or pad sources.
+
 Estimates
 ---------
 

@@ -37,8 +37,9 @@ export BUGLE_MULTIPLIER_REGION = 0
 # 25 ps later, missed hold by 1.9 ps at FF.
 export BUGLE_SCAN_BY_GATE = 1
 
-# Repair keeps every slew 10% under the Liberty limit. The aligner's pointer
-# select nets run along the window column, and routed, one of them read up to
-# 324 ps at FF against the 320 ps limit that repair had met on estimated wires
-# (r25).
-export SLEW_MARGIN = 10
+# Repair splits every net of more than 40 loads. Select nets of the aligner and
+# the extractor drove 110 to 135 pins from one BUFx10 each. Their routed
+# wires, mostly M2 through dense pin clusters, read up to 117 ps of wire delay
+# and 357 ps of slew at FF against the 320 ps limit, where estimated wires read
+# under 288 ps (r25, r32).
+export BUGLE_MAX_FANOUT = 40

@@ -26,9 +26,6 @@ export DIE_AREA = 0 0 208.224 131.760
 export BUGLE_WEST_WIDTH = 45.0
 export BUGLE_RING_COLUMN = 1
 export BUGLE_POINTER_COLUMN = 1
-# Lanes 0 and 2 keep their multipliers in their corners without a region, 1.1%
-# outside at most (r25).
-export BUGLE_MULTIPLIER_REGION = 0
 
 # PLACEMENT
 # Each clock gate's flops follow each other on their scan chain, so that shift

@@ -27,9 +27,6 @@ export BUGLE_POINTER_COLUMN = 0
 # Whether each clock gate's flops follow each other on their scan chain
 # (flow/scan_stitch.tcl).
 export BUGLE_SCAN_BY_GATE = 0
-# Whether a multiplier beside its own channel is held in its row segment by an
-# inclusive region (flow/band_blockage.tcl).
-export BUGLE_MULTIPLIER_REGION = 1
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 
 # MACROS

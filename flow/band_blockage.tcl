@@ -64,11 +64,27 @@ foreach inst [$block getInsts] {
 set band_height [expr {$band_north - $band_south + 2 * $row}]
 set extractor_east [expr {$rows_west + $west_end_area / $::env(PLACE_DENSITY) / $band_height}]
 set band_west [expr {max($corner_east, $extractor_east)}]
+set corner_west 30.0
 
 create_blockage -region [list $band_west $band_south [expr {$rows_east + $halo}] $band_north] \
   -max_density $band_density
 utl::info FLW 940 [format "Band blockage at %d%%: x %.2f to %.2f, y %.2f to %.2f." \
   $band_density $band_west [expr {$rows_east + $halo}] $band_south $band_north]
+
+# Top of the south-west corner
+# Where the south row is shorter, the corner west of it holds only the
+# extractor, and lane 0's multiplier spread south into its top: in r31, 11.4%
+# of its cells stood outside its row segment, most of them less than 10 um
+# below it. A partial blockage over that strip, at the band's density and east
+# of the aligner's register columns (which end at x 27.2 um), keeps them in the
+# segment.
+if {$corner_east > $extractor_east} {
+  set corner_top_south [expr {$band_north - 10.0}]
+  create_blockage -region [list $corner_west $corner_top_south $band_west $band_north] \
+    -max_density $band_density
+  utl::info FLW 948 [format "Corner top blockage at %d%%: x %.2f to %.2f, y %.2f to %.2f." \
+    $band_density $corner_west $band_west $corner_top_south $band_north]
+}
 
 # A channel is the gap between a dictionary and the x window east of it.
 set macros [concat $north $south]

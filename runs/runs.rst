@@ -40,6 +40,9 @@ r27    floorplan      --            --        --          --        --         -
 r28    floorplan      --            --        --          --        --         --     --      r28_four_lane_rtl_pairing.rst
 r29    GDS, sign-off  63,453        +9.4      0           +4.7      0          0      12,196  r29_release_build.rst
 r30    GDS, sign-off  72,896        +22.9     0           -1.9      0          0      14,456  r30_four_lane_clean_pass.rst
+r31    GDS, sign-off  62,899        +18.8     0           +3.0      0          0      12,170  r31_three_lane_cleaned_rtl.rst
+r32    GDS, sign-off  71,749        +11.1     0           +3.9      0          0      14,381  r32_four_lane_closure_trial.rst
+r33    fill stage     --            --        --          --        0          --     --      r33_three_lane_region_trials.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -129,6 +132,15 @@ r30 is ``make spmv4-signoff`` of the derivative from a clean checkout of
 54f8f48, which repeated r25 (the same placed database and sign-off figures);
 its area is the sign-off command's, 10,243.0 um2 of cells and 4,213.4 um2 of
 SRAMs.
+
+r31 is ``make signoff`` of the three-lane macro from a clean checkout of
+e9c57b9, the cleaned RTL, with release 1.0's flow; its area is the sign-off
+command's, cells and macros. r32 is ``make spmv4-signoff`` of the derivative
+at 9364afc, moved there from a50ec18 before global routing; its hold column
+is sign-off's, and the flow read +0.7 ps. r33 places the three-lane macro
+again from r31's netlist in two region trials and routes the first, whose
+route ECO was stopped in the fill stage (the flow read -26.3 ps setup and
+-4.9 ps hold there).
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

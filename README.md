@@ -34,35 +34,52 @@ end, the multipliers of lanes 1 and 3 east of the rows, then the tree, the
 accumulator and the result FIFO's strip. Its placement with the legend is
 `runs/bugle_spmv4_place.png`.
 
-## bugle_spmv: release v1.0
+## bugle_spmv: release v1.0, closure for release 1.1 open
 
-**Status: signed off, release v1.0.** Run r23, `make signoff` from a clean
-checkout of commit 22acb71 (1 h 25 min), gave `SIGNOFF PASS` with 30 checks
-and every project check passing, with `signoff/pending` empty, and
-`signoff run --release` on its build gave `SIGNOFF PASS`, 30 checks
-(`runs/r23_closing_run.rst`). The shared changes for the derivative kept it
-as released: `make signoff` from clean checkouts of 3fe3494 (r26) and of
-54f8f48 (r29, 71 min 34 s, and again at 2cc196f with the derivative's
-pending rows and figures in place) each gave `SIGNOFF PASS` with 30 checks, the
-record 20 of 20 and the committed views rebuilt (3 of 3), with every project
-check passing and release 1.0's figures to the last digit. r26's placed,
-clock-tree, global-route and final databases are byte-identical to the
-release build's, and r29's placed database has the same checksum.
-`make release-match` compares the three-lane netlist with one synthesised
-from the tag.
+**Status: release v1.0 (tag `v1.0` on 22acb71) is signed off; the build of
+later commits is not.** Run r23, `make signoff` from a clean checkout of
+22acb71, gave `SIGNOFF PASS` with 30 checks and every project check passing,
+and `signoff run --release` on its build passed (`runs/r23_closing_run.rst`).
+That tag stays as it is and builds release 1.0 from its own checkout.
+
+Commit e9c57b9 changed shared RTL after release, for the derivative's `rtl`
+miss (records r27, r28): it takes out four registers that equalled another in
+every cycle from reset (the aligner's `count_block_q`, each gather's
+`window_read_q`, stage 0 of the accumulator's `buffer_open`) and declares
+`loop_slot` packed. The function is unchanged: the bench passed at both lane
+counts and `rtl` passed on the floorplan and routed netlists. The three-lane
+netlist, layout and views therefore differ from release 1.0's, and the macro
+is being closed again for release 1.1:
+
+- r31 (`make signoff` from a clean checkout of e9c57b9, with release 1.0's
+  flow): `SIGNOFF FAIL` on `rebuilt` alone (the committed Liberty views are
+  release 1.0's), with 29 checks passing, setup +18.8 ps at SS and hold
+  +3.0 ps at FF. The project's floorplan check failed: 11.4% of lane 0's
+  multiplier stands outside its row segment against 10% (9.8% in release
+  1.0). The flow's own hold after the swap ECO was -2.5 ps at FF
+  (`runs/r31_three_lane_cleaned_rtl.rst`).
+- r33: an inclusive region for the multiplier pushed the aligner out of its
+  region (11.0%) and cost setup; one for the aligner as well failed detailed
+  placement. Both were taken out. The post-route hold ECO, which the flow
+  now runs in its fill stage, rerouted the whole block on that database
+  instead of four nets and was stopped (`runs/r33_three_lane_region_trials.rst`).
+
+Until both are fixed, `make signoff` of the three-lane macro at this commit
+is expected to fail the floorplan check, and its route ECO to run as long as a
+detailed route. `make release-match` compares each macro's netlist with one
+synthesised from the tag v1.1, which does not exist yet.
 
 **RTL freeze.** The RTL was frozen at commit 757f203 (three lanes), with the
 outline fixed at RTL freeze: core 186.624 x 116.640 um (432 rows, 1.6:1) and
 die 190.944 x 120.960 um, sized for 54% utilization from the first
-three-lane synthesis. It has changed twice since: in commit 56e358e, for case
-6 of the design review (a signature error now ends the stream until a core
-reset), and in commit 1e737ef, which stores three times the value width
-without its bit 0 (a copy of `value_width[0]`), the cause of the RTL
-comparison's failure after the case 6 change (records r15, r16). The
-derivative's commit 4547d77 takes `LANES` from a define that is 3 when
-unset, and the three-lane netlist stayed equal to release 1.0's. A later RTL
-change needs a reason from a report, a review or a failing test, named in
-its commit.
+three-lane synthesis. It has changed three times since: in commit 56e358e, for
+case 6 of the design review (a signature error now ends the stream until a
+core reset), in commit 1e737ef, which stores three times the value width
+without its bit 0 (records r15, r16), and in commit e9c57b9 (above). One
+pair of registers that synthesis merges stays: bit 0 of the extractor's
+`value_offset_q` in lanes 0 and 2, which agree by arithmetic (an even
+multiple of the value width plus the same sum), are paired by the comparison
+at both lane counts, and would need a case for even lanes to take out (r31).
 
 ### Targets and results
 

@@ -7,16 +7,18 @@ Run r34 places the three-lane macro from its floorplan with r31's netlist
 75.45 um. In r31 most of lane 0's multiplier cells outside its row segment
 stood in that strip, less than 10 um below the segment:
 
-=================  ======================
-x, y bin (um)      cells outside in r31's
-                   placed database
-=================  ======================
-30 to 50, 70       260
-60 to 80, 70       85
-70, 60             15
-110 to 120, 60     30
-others             14
-=================  ======================
+=====================  ==========================
+x, y bin (um, 10 um)   multiplier cells outside
+=====================  ==========================
+30 to 40, 70           260
+50 to 80, 70           92
+70 to 80, 60           20
+100 to 120, 60 to 70   32
+=====================  ==========================
+
+The bins count cell origins on the placed database of the CI run of 36388b6,
+whose netlist and flow are r31's (404 cells, against the check's 395, which
+counts cell centres).
 
 The corner holds only the extractor (379 um2 in 3,265 um2 of room at 0.60),
 so the timing-driven placer had nothing to keep the multiplier above it. The

@@ -14,8 +14,7 @@ A parent can hold either macro. The four-lane derivative, macro name
 ``bugle_spmv``, so it takes the same connections. It differs in its footprint
 (208.224 x 131.760 um) and its rate of 4 G nonzeros/s, in groups of up to four
 nonzeros. A stream that holds groups of four must go to ``bugle_spmv4``
-alone (see `Known limitations`_). No figure in these notes has yet been measured on
-``bugle_spmv4``.
+alone (see `Known limitations`_). Its own notes are under `Four-lane macro`_.
 
 Footprint and pins
 ------------------
@@ -397,3 +396,251 @@ Known limitations
 - Hold inside the macro is thin at FF (+0.8 ps worst), so a flat run of the
   top, which reads hold a few picoseconds worse than the macro alone, must
   confirm it.
+
+Four-lane macro
+---------------
+
+``bugle_spmv4`` is the engine of ``bugle_spmv`` built with ``LANES`` at 4.
+Its top holds the engine as ``u_core``, and every instance name inside it
+starts with ``u_core/``. The ports, pin edges and layers, port budgets, clocks,
+modes, resets, ring and scan ports are those of ``bugle_spmv``, and the
+sections above hold for it except where this one says otherwise. The figures
+below come from run r35 (``make spmv4-signoff`` of 943a288), which is not
+signed off (see the README), unless a line names another run.
+
+Four-lane footprint and pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro is 208.224 x 131.760 um, with its core 2.16 um inside the die edge
+on every side (203.904 x 127.440 um). As in ``bugle_spmv``, the LEF abstract
+obstructs M1 to M8 over the whole die, and each pin group keeps its edge,
+layer, order and spacing. The positions follow the larger outline and the
+four-lane floorplan, in which both SRAM rows hold two lanes and end at the
+same x. A parent therefore cannot share one pin plan between the two macros.
+The table gives the pin centres in the build's LEF, in um from the die's
+south-west corner.
+
+=====================  ======  =====  =============================================
+pins                   edge    layer  placement
+=====================  ======  =====  =============================================
+``mat_``               west    M4     ``mat_tdata[0]`` at y 29.148 to
+                                      ``mat_tdata[255]`` at y 102.588, 0.288 um
+                                      apart, then ``mat_tvalid``, ``mat_tlast``
+                                      and ``mat_tready`` up to y 103.452
+``res_``               east    M4     bit 0 at y 12.396 to bit 63 at y 119.340,
+                                      six rows (1.62 um) apart on the nearest
+                                      track, with
+                                      ``res_tvalid``, ``res_tlast`` and
+                                      ``res_tready`` at y 64.236, 65.868 and
+                                      67.500, between bits 31 and 32
+``xld_``               north   M5     x 82.476 to 91.980, 0.144 um apart, in the
+                                      10 um gap between lanes 0 and 1
+``rst_n``, ``clk``,    south   M5     x 86.652, 87.228 and 87.804, below that gap
+``scan_en``
+``ring_``,             south   M5     ``ring_clk`` at x 139.308 to
+``scan_*[7]``                         ``scan_out[7]`` at x 143.916, 0.576 um
+                                      apart, 12 um east of the SRAM rows
+``scan_*[6:0]``        south   M5     ``scan_in[i]`` at x 16.716, 45.852, 74.988,
+                                      104.124, 133.260, 162.348 and 191.484, at the
+                                      middle of chain i's seventh of the core
+                                      width, and ``scan_out[i]`` 0.576 um east of it
+``VDD``, ``VSS``       top     M9     19 straps of each, 1.6 um wide at a 10.8 um
+                                      pitch over the core height, the first
+                                      ``VSS`` strap at x 4.16 and the first
+                                      ``VDD`` strap at x 9.56
+=====================  ======  =====  =============================================
+
+Four-lane supply
+~~~~~~~~~~~~~~~~
+
+The parent's grid must land on every M9 strap, as for ``bugle_spmv``. The
+macro's own static drop, fed at every strap, is 0.79% of the 0.7 V supply
+(5.52 mV on VDD, 5.24 mV on VSS) at 71.8 mW of workload power at the typical
+corner, against the limit of 3% per rail. Where the macro and the parent
+share one 3% budget, the parent has 2.21% (15.5 mV at 0.7 V) left to the
+straps.
+
+The worst node of both rails stands in lane 0's channel between its
+dictionary and x window in the north row (VDD at x 56.8, y 111.0 um, VSS at
+x 57.4, y 110.7 um). The figure is lower than the 1.08% of ``bugle_spmv`` (r29) at
+a fifth more power. We compared the two macros on r29 and r30, whose worst VSS
+node is the same buffer, and the cause is where the clock tree's buffers land:
+
+- The figure of a macro is its worse rail. In r29 the three-lane VDD rail
+  reads 7.6 mV at a hot spot that the four-lane macro does not have, and VSS
+  reads 5.9 mV in both macros.
+- In both macros the worst nodes are level-6 buffers of the ``clk`` tree at
+  the end of a channel rail between two SRAMs, 4 to 5 um from the single M2 to
+  M5 stack that feeds the rail. The SRAM halos cut every core M5 strap inside
+  them, so a channel rail has one or two such stacks, depending on where the
+  channel falls on the 5.4 um strap pitch.
+- In ``bugle_spmv`` the worst VDD rail carries 59.1 uA, in a channel of
+  1,123 uA. In ``bugle_spmv4`` the busiest channel, the gap between lanes 0 and
+  1, has two stacks per rail, and the worst single-fed VDD rail (r30) carries
+  34.3 uA, in a channel of 746 uA.
+
+The grid is the same per unit area in both macros, and their power densities
+differ by 1.5%. The figure therefore depends on placement and will move with
+any change to it, as it did from r30 (5.9 mV on VSS, 5.5 mV on VDD) to r35.
+More M5 in the SRAM channels would remove the hot spot. Note that the flow's
+own analysis, at SS and 0.63 V with vectorless power, read 2.95% on its worse
+rail for this macro in r30, against 2.78% for ``bugle_spmv`` (r29).
+
+Four-lane clocks
+~~~~~~~~~~~~~~~~
+
+The clocks and their trees are built as in ``bugle_spmv``. The project's clock
+figures on the routed database and its parasitics give, for ``clk``:
+
+=====================================  ===============  ===============
+figure                                 SS               FF
+=====================================  ===============  ===============
+insertion delay                        159.2 to         105.2 to
+                                       332.3 ps         212.7 ps
+insertion delay, median                293.3 ps         183.5 ps
+mean arrival at the 419 port           301.9 ps         189.5 ps
+registers
+port registers, worst from that mean   21.5 ps          15.1 ps
+=====================================  ===============  ===============
+
+The port budgets count from the mean arrival that each Liberty view states in
+its header, 259.6 ps at SS and 166.3 ps at FF in r35. The views' session takes
+that mean over every register of ``clk``, midway between the early and late
+arrival, while the table gives late arrivals at the port registers alone, and
+the two figures differ for that reason. A parent that times the macro with
+ideal clocks must set the latency at the macro's clock pin to the Liberty's
+clock tree path less the header's mean, as for ``bugle_spmv``.
+
+Four-lane scan chains
+~~~~~~~~~~~~~~~~~~~~~
+
+The eight chains keep their ports and clocks. Chains 0 to 6 hold 1,517
+flip-flops each on ``clk`` and chain 7 holds 223 on ``ring_clk``, and the two
+reset synchronisers stay off the chains.
+
+Four-lane port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Both macros are signed off with the same constraints. The budgets of
+`Timing at the boundary`_ therefore hold for ``bugle_spmv4`` unchanged, counted
+in the same way from its own mean clock arrival.
+
+Four-lane power
+~~~~~~~~~~~~~~~
+
+The sign-off command's power check runs the ``workload`` test of the
+four-lane cases (4,583 ns) in ``func`` at the typical corner, with ``clk`` at
+1.0 GHz:
+
+=================  ========
+group              power mW
+=================  ========
+sequential         12.04
+combinational      8.67
+clock              8.47
+eight SRAMs        42.59
+total              71.78
+=================  ========
+
+The SRAM figure holds the 3 mW for each x window and 2 mW for each dictionary
+of `Estimates`_ on top of the 22.59 mW that the SRAMs' Liberty views give,
+and it is an estimate. Among the standard cells, by the command's power of each
+instance in r32, the clock tree's buffers take 8.5 mW, the aligner 5.0 mW, the four
+multipliers 4.9 mW, the accumulator 3.1 mW and the tree 2.7 mW. The three-lane
+macro draws 59.6 mW on its own workload.
+
+Four-lane views
+~~~~~~~~~~~~~~~
+
+``make spmv4-views`` writes the views from the routed database into
+``build/spmv4/handoff`` with ``flow/views.tcl``, one session for each corner,
+and ``make spmv4-signoff`` builds them on its way. In r32's logs each session
+read the twelve libraries of its own corner and none of the other.
+``make spmv4-check-views`` reads them back as a parent would, and passed at SS
+and FF in r30.
+
+- ``bugle_spmv4.lef``: the abstract above, with pins, supply straps and
+  obstructions.
+- ``bugle_spmv4_slow.lib`` and ``bugle_spmv4_fast.lib``: timing at SS
+  (0.63 V, 100 C) and FF, with the contents listed for ``bugle_spmv``.
+- ``bugle_spmv4_slow.sdc`` and ``bugle_spmv4_fast.sdc``: the sign-off
+  functional constraints, standalone.
+- ``6_final.gds``, ``6_final.v`` and ``6_final.spef``: the layout, netlist and
+  parasitics.
+
+The derivative's views are not committed yet, because the macro is not signed
+off. Once it is, its LEF and both Liberty views go into ``views/`` and the
+sign-off command's rebuilt check holds them to each new build. The GDS,
+netlist, SPEF and SDC are rebuilt from a clean checkout.
+
+The Liberty arcs are scalar, as for ``bugle_spmv``. Read back at SS in r30, the
+Liberty was optimistic against flat timing of the block by 35 to 53 ps of setup
+and 13 to 36 ps of hold at the inputs, and by 26 to 39 ps of hold at the
+outputs. At FF the same figures are 20 to 31 ps, 8 to 23 ps and 14 to 21 ps.
+Hold at the boundary must therefore be confirmed in flat timing of the top.
+
+Four-lane rate
+~~~~~~~~~~~~~~
+
+``bugle_spmv4`` takes one group of up to four nonzeros a cycle, which is
+4 G nonzeros/s at 1.0 GHz. A group ends at most one row, so a block takes at
+least one cycle for every row as well as one for every four nonzeros, and the
+full rate holds only while no two row ends are fewer than ``LANES`` (four)
+nonzeros apart. Rows of three nonzeros take one group each and run at 750
+nonzeros per lane per 1,000 cycles, the 3 G nonzeros/s of ``bugle_spmv``, and
+rows of 1, 1 and 10 nonzeros in turn, four on average, run at the same rate.
+The ``workload`` test, whose rows hold four nonzeros or more, ran at 4,000
+nonzeros per 1,000 cycles.
+
+Four-lane limitations
+~~~~~~~~~~~~~~~~~~~~~
+
+The limitations of ``bugle_spmv`` hold for ``bugle_spmv4`` too, with these
+differences.
+
+- ``LANES`` can't be read on the ring, and both macros have the same ring
+  register map. The host therefore cannot tell from the ring which macro a
+  position holds. A group of four nonzeros sent to a ``bugle_spmv`` sets the
+  kind bit, and the group and the rest of its block are discarded. The host must take
+  each copy's lane count from the chip's own description, not from the ring,
+  and send streams with groups of four to ``bugle_spmv4`` copies only. A kind
+  error that the host did not expect can mean a stream sent to the wrong
+  macro. A stream encoded for three lanes runs on ``bugle_spmv4`` unchanged,
+  at up to three nonzeros a cycle.
+- Hold inside the macro is thin at FF (+0.9 ps worst in r35), so
+  a flat run of the top must confirm it.
+
+Changes since release 1.0
+-------------------------
+
+The three-lane macro of later commits has the function of release 1.0, but
+its netlist and layout differ from release 1.0's, and so will its Liberty
+views once it is closed again (the LEF is unchanged, r31). Until then the views
+in ``views/`` are release 1.0's, built from the tag ``v1.0``.
+
+- RTL (e9c57b9). Registers that equalled another register in every cycle from
+  reset are taken out, and the logic reads the twin instead. The aligner's
+  ``count_block`` now comes from ``issue_close_q`` in place of
+  ``count_block_q``, each gather takes its window read flag from its lane's
+  ``present_q`` in place of ``window_read_q``, and stage 0 of the
+  accumulator's ``buffer_open`` is ``buffer_present[0]``. The accumulator's
+  ``loop_slot`` is declared as a packed array. Synthesis merged each of these
+  registers with its twin, which left the RTL comparison of ``bugle_spmv4``
+  unable to pair them.
+- Flow (a50ec18, 9364afc). The fill stage runs a hold ECO on the routed
+  database (``flow/route_eco.tcl``). It extracts the database, and each
+  endpoint that misses the flow's own hold constraint at FF gets delay cells
+  at its pin until it reads 3 ps, as long as its setup path keeps 20 ps. The
+  new cells are legalized with every other cell locked and only their nets are
+  routed again. A database with no miss is left as it was read.
+- Flow (289b035). A partial blockage over the top of the south-west corner
+  keeps lane 0's multiplier in its row segment.
+- Flow (9b75996, ef726c7). The swap ECO gives SLVT twins to every setup path
+  under 20 ps, in place of 5 ps, and routing runs on twelve threads.
+- ``make release-match`` compares each macro's netlist with one synthesised
+  from the tag ``v1.1``, once that tag is set. It compared the three-lane
+  netlist with ``v1.0`` before.
+
+The settings added for ``bugle_spmv4`` alone (scan chains ordered by clock
+gate and a fanout limit of 40 in repair) do not apply to ``bugle_spmv``,
+which keeps release 1.0's chain order.

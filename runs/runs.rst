@@ -43,6 +43,8 @@ r30    GDS, sign-off  72,896        +22.9     0           -1.9      0          0
 r31    GDS, sign-off  62,899        +18.8     0           +3.0      0          0      12,170  r31_three_lane_cleaned_rtl.rst
 r32    GDS, sign-off  71,749        +11.1     0           +3.9      0          0      14,381  r32_four_lane_closure_trial.rst
 r33    fill stage     --            --        --          --        0          --     --      r33_three_lane_region_trials.rst
+r34    placement      --            --        --          --        --         --     --      r34_three_lane_corner_blockage.rst
+r35    GDS, sign-off  72,177        +35.5     0           +0.9      0          1      14,399  r35_four_lane_closure_run.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -140,7 +142,9 @@ at 9364afc, moved there from a50ec18 before global routing; its hold column
 is sign-off's, and the flow read +0.7 ps. r33 places the three-lane macro
 again from r31's netlist in two region trials and routes the first, whose
 route ECO was stopped in the fill stage (the flow read -26.3 ps setup and
--4.9 ps hold there).
+-4.9 ps hold there). r34 places the three-lane macro with the corner top
+blockage and stops at placement. r35 is ``make spmv4-signoff`` of 943a288
+from the floorplan on, in r32's checkout, not a clean run.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

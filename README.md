@@ -11,8 +11,8 @@ macros, which differ only in the lane count (the define `BUGLE_LANES`):
 
 | macro | lanes | SRAM macros | nonzeros per cycle | rate at 1.0 GHz | status |
 | --- | --- | --- | --- | --- | --- |
-| `bugle_spmv` | 3 | 6 | up to 3 | 3 G nonzeros/s | signed off, release v1.0 |
-| `bugle_spmv4` | 4 | 8 | up to 4 | 4 G nonzeros/s | first full pass done, RTL frozen, not signed off |
+| `bugle_spmv` | 3 | 6 | up to 3 | 3 G nonzeros/s | release v1.0 signed off; later commits not closed again |
+| `bugle_spmv4` | 4 | 8 | up to 4 | 4 G nonzeros/s | closure run r35: sign-off fails on 3 slew pins and 1 spacing marker, not signed off |
 
 ![Routed layout of bugle_spmv](runs/bugle_spmv_routed.png)
 
@@ -26,7 +26,7 @@ placement of the same run, with a legend of its units, is in
 
 ![Routed layout of bugle_spmv4](runs/bugle_spmv4_routed.png)
 
-The second picture is the routed four-lane macro of run r25, drawn the same
+The second picture is the routed four-lane macro of run r35, drawn the same
 way: two lanes in each SRAM row, the north row flush with the north edge and
 the south row with the south edge, the aligner and the multipliers of lanes
 0 and 2 in the west strip, the extractor and decoders at the band's west
@@ -122,156 +122,122 @@ the SRAMs rest on their typical-only views and are estimates.
 
 ## bugle_spmv4: the four-lane derivative
 
-**Status: first full pass, not signed off.** Run r25 took `bugle_spmv4` from
-its first synthesis to GDS, the hand-off views, `signoff run
-signoff/bugle_spmv4.toml` in every mode and corner and every project check
-(`runs/r25_four_lane_first_pass.rst`). The verdict was `SIGNOFF FAIL`: 25
-checks passed, and `rtl`, `slack` (one hold link at FF, -1.9 ps),
-`electrical` (ten pins at FF over the slew limit by up to 4.1 ps) and
-`record` (no figures yet) failed. The figures are now recorded from r30's
-build in `runs/signoff.csv`, and each other miss has its row in
-`signoff/pending`, so the command gives `SIGNOFF OPEN` on that build (25
-passed; open: rtl, slack, electrical). The rows name `bugle_spmv4` only.
-Every project check passed. r25's stages ran one at a time in the working
-build; run r30, the whole `make spmv4-signoff` from a clean checkout of
-54f8f48 (1 h 26 min), repeated it with the same placed database, figures and
-verdict (`runs/r30_four_lane_clean_pass.rst`).
+**Status: not signed off.** Run r35, `make spmv4-signoff` of 943a288 from the
+floorplan on (not a clean run), gave `SIGNOFF FAIL` with 26 checks passing and
+three failing (`runs/r35_four_lane_closure_run.rst`):
 
-**RTL freeze and outline.** The derivative's RTL is frozen at commit 4547d77,
-the RTL of r25; no RTL file has changed since. Its outline follows from the
-first four-lane synthesis (70,143 cells, 9,033.3 um2; 9,823.7 um2 after the
-scan swap, with 4,213.4 um2 of SRAMs): core 203.904 x 127.440 um (472 rows,
-1.6:1, 54.0% with the macros) and die 208.224 x 131.760 um (27,435.6 um2),
-in `flow/bugle_spmv4.mk`. One RTL change is known and held back: the
-`rtl` check's miss comes from duplicate flops that synthesis merges, and
-trial C of record r28, which takes them out of the aligner, the gathers and
-the accumulator and declares one array packed, without changing the
-function, passes that check at four lanes. It also changes the three-lane
-netlist, and of eleven further trials that choose the change by `LANES`, none
-both keeps the three-lane netlist and passes at four lanes (the
-accumulator's part decides it), so it waits for the closure job; it is the
-only RTL change that the first pass calls for.
+- `electrical`: three scan-in pins of result FIFO entries at up to 337.3 ps
+  against 320 ps at SS, in func and shift. The chain order by clock gate
+  walks each entry from bit 63 down, so an entry's bit 0 drives the next
+  entry's bit 63 over 107 um. The walk should turn at every entry; that
+  change is not made.
+- `routing` and `drc`: one M2 corner-to-corner spacing between two nets of
+  the extractor at (47.26, 82.72) um, which the router did not report.
 
-The locked limits of the derivative hold no die-area goal yet. The goal
-follows the freeze in the locked file, and the project's copy
-(`signoff/bugle_spmv4.limits.toml`) changes only with that file.
+Every project check passed. The misses of r25 are closed at their causes:
+`rtl` passes (the four duplicate registers taken out, e9c57b9), hold passes in
+both modes (scan chains ordered by clock gate, 863 cross-gate links down to
+46, and shift-link hold buffers from 1,498 to 543; the flow's own hold reads
++0.4 ps with its SRAM margin), and r25's slew net and r32's 76 slew pins are
+gone with a fanout limit of 40 in the flow's repair. Setup reads +35.5 ps at
+SS after the swap ECO's SLVT twins on the pointer loop; before the ECO the
+loop read +9.0 ps, 13.9 ps under r25, which the fanout limit did not recover.
+Each miss has its row in `signoff/pending`. The views are built and read back
+but not committed, and `runs/signoff.csv` still holds r30's figures, which
+r35's record check held within their bands.
+
+**RTL freeze and outline.** The derivative's RTL froze at 4547d77 and changed
+once since, in e9c57b9 (above, shared with the three-lane macro). Its outline
+is core 203.904 x 127.440 um (472 rows, 1.6:1, 54.0% with the macros) and die
+208.224 x 131.760 um (27,435.6 um2), in `flow/bugle_spmv4.mk`, which the
+locked limits now hold as a goal (27,430 to 27,440 um2).
 
 ### Targets and results
 
-Figures come from run r25 and its sign-off run, which run r30 (`make
-spmv4-signoff` from a clean checkout of 54f8f48) repeated figure for figure,
-unless the source says otherwise. Power, IR drop and paths through the SRAMs rest on typical-only
-SRAM views and are estimates.
+Figures come from run r35 unless the source says otherwise. Power, IR drop
+and paths through the SRAMs rest on typical-only SRAM views and are
+estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| lanes | 4 | 4; the top is `bugle_spmv4` in the netlist, LEF, Liberty and GDS | r25 |
+| lanes | 4 | 4; the top is `bugle_spmv4` in the netlist, LEF, Liberty and GDS | r25, r35 |
 | SRAM macros | a private x window and dictionary a lane | 8 | floorplan check |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +22.9 ps worst setup slack (func, SS), extracted; placed +78.6 ps | r25 sign-off slack, placement |
-| setup and hold, every mode and corner | no negative slack | open: 40 of 42 items; hold -1.9 ps at FF, one shift link into the result FIFO, in func and shift | r25 sign-off slack |
-| slew, capacitance, fanout | as Liberty and the SDC | open: 11 of 13 items; 10 pins of one aligner select net, up to 324.1 ps against 320 ps at FF | r25 electrical |
-| port registers near the mean arrival | 50 ps | 28.7 ps | r25 clocks |
-| clock slew at typical | 60 ps | 55.7 ps | r25 clocks |
-| insertion delay | | 160 to 323 ps at SS | r25 clock figures |
-| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 4,000 per 1,000 cycles at 4 lanes (4.0 G nonzeros/s at 1.0 GHz) | r25 bench, goals |
-| x window reload | 256 cycles or fewer | 256 | r25 bench, goals |
-| testbench on RTL and netlists | every run passes | 12 of 12 on RTL; gate simulation 24 of 24 | r25 bench, gatesim |
-| coverage | 90% lines and branches | 99.4% lines, 99.1% branches | r25 coverage |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught | r25 mutants, `doc/mutants.rst` |
-| RTL match | pass | open: 813 of 11,032 registers differ | r25 rtl, r27, r28 |
-| equivalence, structure, crossings | pass | pass | r25 sign-off |
-| placed cells | about 73,000 (the plan) | 72,896 routed | r25 |
-| outline | core 1.6:1 at 54%, wide east to west | core 203.904 x 127.440 um, die 208.224 x 131.760 um; 54.0% at the floorplan, 55.6% routed | r25 clock figures |
-| SLVT share | at most 25% of cells | 12.4% | r25 clock figures |
-| bit-sliced registers | within 1 um of their sites, in bit order | 3,974 registers in 51 columns (aligner, the tree's four operand columns, result FIFO), routed, worst 0.000 um | r25 bit-slice check |
-| scan | chains per clock domain on the same ports | 7 chains of 1,517 flops on `clk`, 1 of 223 on `ring_clk`; shift simulation passes | r25 scan-sim |
-| four-state simulation | no control output unknown after reset | passes | r25 four-state |
-| static IR drop | 3% per rail | 0.84% (5.9 mV) at 71.9 mW | r25 ir, power |
-| routing, DRC, LVS | as the three-lane macro | 0 router violations; drc, lvs and routing pass | r25 sign-off |
-| unit regions | each unit within 10% of its region | every unit within; the extractor 6.2% and the aligner 6.3% outside, the most | r25 floorplan check |
-| hold buffers | counted by class | 3,923 (5.4% of cells): 1,929 functional, 1,498 shift links, 496 SRAM inputs | r25 hold classes |
-| hand-off views | read back in a parent | pass at SS and FF; not committed, since the macro is not signed off | r25 views check |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +35.5 ps worst setup slack (func, SS), extracted | r35 sign-off slack |
+| setup and hold, every mode and corner | no negative slack | 42 of 42 items; worst hold +0.9 ps (FF) | r35 sign-off slack |
+| slew, capacitance, fanout | as Liberty and the SDC | open: 11 of 15 items; 3 FIFO scan-in pins at up to 337.3 ps against 320 ps at SS | r35 electrical |
+| routing, DRC | no violation | open: one M2 corner spacing at (47.26, 82.72) um | r35 routing, drc |
+| port registers near the mean arrival | 50 ps | 27.3 ps (sign-off); 21.5 ps at SS, 15.1 ps at FF (own) | r35 clocks, clock figures |
+| clock slew at typical | 60 ps | 45.4 ps | r35 clocks |
+| insertion delay | | 159 to 332 ps at SS, median 293 ps; 105 to 213 ps at FF | r35 clock figures |
+| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 4,000 per 1,000 cycles at 4 lanes (4.0 G nonzeros/s at 1.0 GHz) | r35 bench, goals |
+| x window reload | 256 cycles or fewer | 256 | r35 bench, goals |
+| testbench on RTL and netlists | every run passes | 12 of 12 on RTL; gate simulation 24 of 24 | r35 bench, gatesim |
+| coverage | 90% lines and branches | 100% lines, 100% branches (one unreachable state arm excluded) | r35 coverage |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught | r35 mutants, `doc/mutants.rst` |
+| RTL match | pass | pass, 6 of 6 items | r35 rtl |
+| equivalence, structure, crossings, LVS | pass | pass | r35 sign-off |
+| placed cells | about 73,000 (the plan) | 72,177 | r35 |
+| outline | core 1.6:1 at 54%, wide east to west; die area goal 27,430 to 27,440 um2 | die 27,435.6 um2; 54.0% at the floorplan, 55.4% routed | r35 goals, clock figures |
+| SLVT share | at most 25% of cells | 12.1% | r35 clock figures |
+| bit-sliced registers | within 1 um of their sites, in bit order | 3,994 registers in 55 columns, worst 0.000 um | r35 bit-slice check |
+| scan | chains per clock domain on the same ports | 7 chains of 1,517 flops on `clk`, 1 of 223 on `ring_clk`; shift simulation passes | r35 scan-sim |
+| four-state simulation | no control output unknown after reset | passes | r35 four-state |
+| static IR drop | 3% per rail | 0.79% (5.52 mV) at 71.8 mW | r35 ir, power |
+| unit regions | each unit within 10% of its region | every unit within; lane 3's multiplier 9.3% outside, the most | r35 floorplan check |
+| hold buffers | counted by class | 3,026 (4.2% of cells): 1,923 functional, 543 shift links, 560 SRAM inputs | r35 hold classes |
+| hand-off views | read back in a parent | pass at SS and FF; not committed, since the macro is not signed off | r35 views check |
 
 ## What is closed and what is open
 
-Closed for `bugle_spmv`: the specification, model, cases and RTL of every unit at three lanes,
-with the rule for review case 6; the testbench, coverage and mutants;
-constraints for both modes; the flow to GDS with the project's floorplan,
-pin, power-grid, bit-slice, register-file, blockage, scan, clock-tree, ECO
-and final-report scripts; the hand-off views, committed in `views/` and
-checked by the sign-off command's rebuilt check, and their read-back check;
-the shift and four-state simulations; CI. The unit regions are all met since
-5798b12 (r22), and no row of `signoff/pending` names it.
+Closed for both macros: the specification, model, cases and RTL of every unit
+(with the duplicate registers taken out, e9c57b9); the testbench, with
+coverage of 100% of lines and branches at both lane counts and mutants 29 of
+30 and 19 of 20 (three lanes) and 30 of 30 and 19 of 20 (four lanes); the
+design review rows through W7 (`doc/design_review.rst`); constraints for both
+modes; the flow to GDS with its project scripts; the shift and four-state
+simulations; CI for both macros (14 min from a clean clone of b9f85da, on a
+loaded machine).
 
-Closed for `bugle_spmv4`: the specification's four-lane sections (groups,
-tree, credit round trip, outline, floorplan, regions, scan chains), the model
-and cases at four lanes, the RTL of every unit at full size, the floorplan
-judged at placement and global route, the first full pass (r25) with every
-project check, the hold buffers by class, the design review rows D1, D2 and
-V1 to V3, and CI for both macros.
+Release 1.1 is not made: no commit has had both clean runs, and no tag v1.1
+is set. What stands in the way, each with its row in `signoff/pending`:
 
-Open for `bugle_spmv4`, each a row of `signoff/pending`, for closure:
+- `bugle_spmv4`, r35: three FIFO scan-in pins over the slew limit at SS (the
+  chain walk should turn at every entry) and one M2 corner spacing marker.
+- `bugle_spmv`: no routed run of the current flow. r31 (cleaned RTL, release
+  1.0's flow) failed only `rebuilt` at sign-off, and lane 0's multiplier
+  region in the project's check; the corner top blockage fixes that at
+  placement (r34), unrouted. The flow's own hold after the ECOs read -2.5 ps
+  in r31, and the route ECO, which should take it, rerouted the whole block
+  when it had work to do (r33); it is not shown to work where it triggers.
+- The committed three-lane views are release 1.0's, and the derivative's are
+  not committed; `runs/signoff.csv` holds release 1.0's and r30's figures.
 
-- `rtl`: 813 of 11,032 registers differ (r25). The comparison leaves
-  registers unpaired where synthesis merged duplicate flops. Trial C of r28
-  takes out the duplicate flops of the aligner, the gathers and the
-  accumulator and declares one of the accumulator's arrays packed (the
-  function unchanged) and the comparison then passes at four
-  lanes, but the same change gives the three-lane macro a different netlist,
-  which its committed views would no longer match. It is not committed, and
-  no form chosen by `LANES` both keeps the three-lane netlist and passes at
-  four lanes (r28): the closure job decides between building release 1.0
-  again from the cleaned RTL and a form not yet found.
-- `slack`: one shift link into the result FIFO's register file at -1.9 ps
-  hold at FF, in func and shift; the flow's extraction read -8.7 ps after the
-  ECO, which did not reach it (r25).
-- `electrical`: ten pins of one of the aligner's pointer select nets
-  (`u_aligner/net4766`, a BUFx10 with 111 loads) at up to 324.1 ps against
-  320 ps at FF, in func and shift (r25).
-- Record r24's other fixes for the pointer loop (the copies' clock, the
-  layers of its long select and enable nets) are not made; at four lanes the
-  loop gave the worst setup path, +22.9 ps at SS (r25).
-- The largest hold class is functional: 1,637 of its 1,929 buffers sit on
-  the `mat_tdata` and `xld_tdata` inputs, whose capture registers stand by
-  their pins with a 0 ps minimum input delay counted from the mean clock
-  arrival (r25). No budget or placement change was tried.
-- The IR figure is lower at four lanes (0.84%) than at three (1.08%) at
-  higher power; the two were not compared further.
-- The hand-off views are built and read back, but not committed.
+Other open items:
 
-Open for `bugle_spmv`, each with its figure in runs/:
-
-- Hold before sign-off: the flow's own extraction ends the ECO at -4.8 ps
-  hold at FF (r22), while the sign-off command finds +4.7 ps. The ECO
-  judges hold by the flow's figure and does not reach it.
-- Lane 0's multiplier stands 9.8% outside its region against 10% (r22), and
-  trials of r21 moved it by half a point either way; the region item passes
-  with little room.
-- Review row U3 (`doc/design_review.rst`): the band east of the
-  south-west corner holds tree and accumulator cells at the blockage's 35%
-  (124 um2 and 60 um2 of its 1,115 um2 in r22), which the region check does
-  not test. Row U2 is closed: the band and channel blockages are computed
-  from `LANES`. The bit-slice check does not compare the FIFO's
-  columns with its registers (U1; the placement script now stops instead).
-- Two mutants survive in the sign-off tool: 10, the ring's configuration
-  word loaded every ring cycle, argued equal at the ports within the
-  specification's clocks in `doc/mutants.rst`, with no test that kills it,
-  and 102, the aligner's pointer reset on a discard, written down there as
-  equal at the ports.
-- Detailed routing starts from about 19,600 violations after its first pass
-  (r22, 41 min on eight threads, 22.3 GB); no layer-adjustment trial was
-  run.
-- The DRC deck ran on 52 of the die's 260 windows, as the sign-off command
-  draws them; the rest were not judged.
-- The IR figure: the flow's final report and sign-off use different
-  sources, currents and corners (record r12); the two figures were not
-  brought into line.
-- The Liberty arcs are scalar: `write_timing_model` writes no slew tables
-  (`doc/integration.rst`), and the optimism against flat timing was measured
-  on r11's views, not on r22's.
-- Review rows T2 (a lost `xld_tlast` merges loads) and T12 (`LANES` not
-  readable on the ring) stay open, as known limitations in the integration
-  notes.
+- Hold at FF is thin in both macros (+3.0 ps in r31, +0.9 ps in r35).
+- Setup of the derivative's pointer loop before the swap ECO read +9.0 ps in
+  r35 against r25's +22.9 ps; the ECO's SLVT twins take it to +35.5 ps.
+  Record r24's fixes (the pointer copies' clock, the layers of the loop's
+  long nets) are still not made, and r32 shows 45 ps of launch-to-capture
+  clock skew on the worst loop path.
+- The largest hold class is functional: most of its buffers sit on the
+  `mat_tdata` and `xld_tdata` inputs, whose capture registers stand by their
+  pins with a 0 ps minimum input delay (r25, r35). No budget change was
+  tried.
+- The static IR difference between the macros is explained in the
+  integration notes (worst node on a single-fed channel rail); the flow's own
+  vectorless analysis reads 2.8 to 3.0% at SS, close to the 3% limit.
+- Review rows W3, W4, W7 and U3 (local crowding in the aligner's strip, the
+  multipliers' room, tree cells in the band) are open with their figures, as
+  `doc/design_review.rst` gives them. The register pair that synthesis still
+  merges (the extractor's `value_offset_q[0]` in lanes 0 and 2) stays, with
+  its reason in r31.
+- Two mutants survive at three lanes (10 and 102) and one at four (90), each
+  argued in `doc/mutants.rst`. Mutant 93 is caught only at the `errors`
+  run's ring period.
+- From release 1.0: the DRC deck judges about a fifth of the die's windows,
+  the Liberty arcs are scalar, and review rows T2 and T12 stay known
+  limitations in the integration notes.
 
 ## Release v1.0
 
@@ -317,12 +283,15 @@ four lanes against their generator, the four-state Icarus simulation of the
 RTL of both macros, `signoff run signoff/NAME.toml --only
 lock,design,bench,mutants,coverage` for both, and for both the flow through
 global placement, `signoff run --early` on the placed database and the
-floorplan, scan and bit-slice checks. `.ci/run` took 11 min 43 s from a clean
-clone of 2cc196f with an empty `HOME`.
+floorplan, scan and bit-slice checks. `.ci/run` took 14 min 1 s from a clean
+clone of b9f85da with an empty `HOME`, beside a detailed route.
 
 The whole sign-off, which took 1 h 17 min from a clean checkout on this
-machine (r22; detailed routing alone took 41 min on eight threads and
-22.3 GB):
+machine for release 1.0 (r22; detailed routing alone took 41 min on eight
+threads and 22.3 GB; routing now runs on twelve, and the derivative's took
+44 min and 26.9 GB in r35). The two macros' detailed routes, and a route ECO
+that has work to do, each take a whole route's memory, so no two may run at
+once on this 48 GB machine:
 
     make signoff
 
@@ -337,7 +306,10 @@ register skew, clock slew, SLVT share, utilization), the shift simulation of
 every chain and the four-state simulation. Each step runs, and the target
 fails if any failed.
 
-The last flow stage, `make finish`, places the fillers, runs the ECO
+The last flow stage, `make finish`, first runs the post-route hold ECO
+(`flow/route_eco.tcl`) in the fill stage: where the routed database misses the
+flow's own hold, it adds delay cells and routes their nets again (see the
+open items). It then runs the swap ECO
 (`flow/eco_vt.tcl`), which chooses cell swaps on the filled database in a
 session of its own and writes them to `6_0_eco_swaps.txt`, and then the
 final report, which applies that list before it writes the final database,
@@ -351,8 +323,9 @@ The derivative has the same targets with the prefix `spmv4-` (or
 
 Further targets: `make grt` (global routing, to judge a floorplan before
 detailed routing), `make hold-classes CHECK_ODB=6_final.odb` (hold buffers
-by the pins that their chains reach), `make release-match` (the three-lane
-netlist against one synthesised from the tag v1.0), `make paths`.
+by the pins that their chains reach), `make release-match` (each macro's
+netlist against one synthesised from the tag v1.1, once that tag is set; it
+compared with v1.0 before), `make paths`.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make cts`,
 `make route`, `make finish`, `make views`, `make early`,

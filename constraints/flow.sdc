@@ -12,8 +12,11 @@ set_false_path -from [get_ports scan_en]
 # SRAM INPUT HOLD MARGIN
 # Extraction takes about 8 ps of hold from the SRAM data and address pins at the
 # fast corner after the route-stage repair has met them (run r09), so the flow
-# repairs those pins against 10 ps more hold uncertainty than sign-off uses.
-set_clock_uncertainty -hold 20 [get_pins "$::env(BUGLE_PREFIX)u_lane*/u_macro/clk"]
+# repairs those pins against more hold uncertainty than sign-off's 10 ps. At 20
+# ps the three-lane macro still ended at -2.5 ps by the flow's own extraction
+# after the swap ECO (r31), and the post-route ECO's incremental route is not
+# shown to work where it has cells to place (r33), so the margin is 18 ps.
+set_clock_uncertainty -hold 28 [get_pins "$::env(BUGLE_PREFIX)u_lane*/u_macro/clk"]
 
 # FANOUT
 # Only the flow limits fanout, where the build sets BUGLE_MAX_FANOUT, so that

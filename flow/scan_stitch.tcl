@@ -54,9 +54,12 @@ namespace eval bugle {
     return $order
   }
 
-  # Flops behind one clock gate follow each other, in rows from the group's
-  # first flop in the chain's order, so that only the link into each group
-  # crosses from one gated clock to another.
+  # Flops behind one clock gate follow each other, so that only the link into
+  # each group crosses from one gated clock to another. Each group is walked
+  # in rows, upwards or downwards and from either end of its snake, whichever
+  # starts nearest the flop before it: a result FIFO entry is one tall column,
+  # and walking every entry the same way linked each entry's last flop at the
+  # south edge to the next entry's first at the north edge, 107 um away (r35).
   proc group_by_gate {order upwards row} {
     set groups {}
     foreach flop $order {
@@ -72,11 +75,31 @@ namespace eval bugle {
       if {$gate eq ""} {
         lappend grouped $flop
       } elseif {![dict exists $done $gate]} {
-        lappend grouped {*}[snake [dict get $groups $gate] $upwards $row]
+        set walk [snake [dict get $groups $gate] $upwards $row]
+        if {[llength $grouped]} {
+          set previous [lindex $grouped end]
+          set nearest [distance $previous [lindex $walk 0]]
+          set other [snake [dict get $groups $gate] [expr {!$upwards}] $row]
+          foreach candidate [list [lreverse $walk] $other [lreverse $other]] {
+            set length [distance $previous [lindex $candidate 0]]
+            if {$length < $nearest} {
+              set walk $candidate
+              set nearest $length
+            }
+          }
+        }
+        lappend grouped {*}$walk
         dict set done $gate 1
       }
     }
     return $grouped
+  }
+
+  # Manhattan distance between two instances' origins, in database units.
+  proc distance {a b} {
+    lassign [$a getLocation] xa ya
+    lassign [$b getLocation] xb yb
+    return [expr {abs($xa - $xb) + abs($ya - $yb)}]
   }
 
   # The clock net of a flop whose clock comes straight from a clock gate.

@@ -16,6 +16,8 @@ set_false_path -from [get_ports scan_en]
 # ps the three-lane macro still ended at -2.5 ps by the flow's own extraction
 # after the swap ECO (r31), and the post-route ECO's incremental route is not
 # shown to work where it has cells to place (r33), so the margin is 18 ps.
+# BUGLE_SRAM_HOLD in flow/config.mk repeats this value for the global-route
+# hooks, which raise it for repair alone (flow/grt_sram_hold.tcl).
 set_clock_uncertainty -hold 28 [get_pins "$::env(BUGLE_PREFIX)u_lane*/u_macro/clk"]
 
 # FANOUT

@@ -223,9 +223,14 @@ README.
      - minor
      - At five lanes H1's three-bit count (at most 4) could never fill the
        fifth lane.
-     - The specification says that the format serves three and four lanes.
-       This block has three.
-     - Text only.
+     - The finding's reason was wrong, as W2 records: three count bits hold
+       0 to 7. What limits a group to four nonzeros is the rest of the
+       format (H1's end-of-row flags and H2's delta codes are given for four
+       nonzeros, and a group of five could be 29 bytes against the 24-byte
+       group register). The specification says that the format serves three
+       and four lanes; the macros have three and four.
+     - Text only; W2's ``errors`` case at four lanes sets the kind bit for a
+       count of 5.
    * - T8
      - minor
      - The macro rows were given as about 75 um wide from 30 um, which does

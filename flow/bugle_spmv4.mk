@@ -40,3 +40,9 @@ export BUGLE_SCAN_BY_GATE = 1
 # and 357 ps of slew at FF against the 320 ps limit, where estimated wires read
 # under 288 ps (r25, r32).
 export BUGLE_MAX_FANOUT = 40
+
+# ROUTING
+# The derivative's routing left its SRAM inputs' hold met by the flow's own
+# margin (+0.8 ps at the fill stage, r37), so its global-route repair keeps
+# the flow's 28 ps at the SRAM clock pins.
+export BUGLE_SRAM_HOLD_REPAIR =

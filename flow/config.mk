@@ -115,6 +115,15 @@ export CTS_CLUSTER_DIAMETER = 30
 # ROUTING
 export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 
+# Global route's repair meets hold at the SRAM clock pins against 36 ps of
+# uncertainty, 8 ps over the flow's own 28 ps (constraints/flow.sdc), which
+# the stages after it read again: routing took 12.1 ps of hold from lane 2's
+# SRAM write-data pins in r36, 4.1 ps more than HOLD_SLACK_MARGIN covers.
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_hold_repair.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_hold_routed.tcl
+export BUGLE_SRAM_HOLD = 28
+export BUGLE_SRAM_HOLD_REPAIR = 36
+
 # The stock arguments, with a violation report after every router iteration, so
 # that the first passes' violations can be placed on the layout.
 export DETAILED_ROUTE_ARGS = -droute_end_iter 64 -verbose 1 -drc_report_iter_step 1

@@ -5,8 +5,10 @@
 # Each endpoint that misses hold gets delay cells at its pin until it reads
 # the target, the new cells are legalized with every other cell locked, and
 # only the nets they touch are routed again. Slack is judged against the
-# flow's own constraints, with the extra SRAM hold margin, on this session's
-# extraction. A database with no miss is written as it was read.
+# flow's own constraints, with the extra SRAM hold margin, on an extraction of
+# the routed database made in a session of its own (flow/route_eco_spef.tcl),
+# since extraction in this session would spoil the wires that the router
+# keeps. A database with no miss is written as it was read.
 
 set eco_target 3
 set eco_setup_margin 20
@@ -15,10 +17,16 @@ set eco_cell HB1xp67_ASAP7_75t_L
 set block [ord::get_db_block]
 set scale [$block getDbUnitsPerMicron]
 
-proc eco_extract {} {
+# The database that this stage read, unless the caller names another.
+if {![info exists ::eco_source_odb]} {
+  set ::eco_source_odb $::env(RESULTS_DIR)/5_route.odb
+}
+
+proc eco_extract {odb} {
   set spef $::env(RESULTS_DIR)/6_1_route_eco.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set log $::env(RESULTS_DIR)/6_1_route_eco_spef.log
+  exec env ECO_ODB=$odb ECO_SPEF=$spef openroad -exit -no_init -threads 4 \
+    $::env(FLOW_DIR)/route_eco_spef.tcl >& $log
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
@@ -35,8 +43,7 @@ proc eco_worst {kind corner} {
 
 set_propagated_clock [all_clocks]
 source $::env(FLOW_DIR)/layer_rc.tcl
-define_process_corner -ext_model_index 0 X
-eco_extract
+eco_extract $::eco_source_odb
 set eco_hold [eco_worst min fast]
 puts "Route ECO start: setup [eco_worst max slow] ps at slow, hold $eco_hold ps at fast"
 if {$eco_hold eq "none" || $eco_hold >= 0} {
@@ -141,6 +148,23 @@ foreach name [lsort -unique $touched] {
   }
 }
 global_route -end_incremental
+# The global router writes a guide for every net, and the detailed router
+# assigns tracks along every guide, also where a net keeps its routed wires:
+# the new track shapes then lie over the old wires, and the first pass read
+# over a million violations (r33, r36). Only the nets that lost their wires
+# keep their guides, so only they are routed again.
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+  } else {
+    incr kept
+  }
+}
+puts "Route ECO: guides kept for $kept nets without wires"
 # The final stage's session has no routing settings, so the router's own
 # arguments are given here as the route stage gives them.
 detailed_route -output_drc $::env(REPORTS_DIR)/6_1_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
@@ -148,7 +172,7 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-eco_extract
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+eco_extract $::env(RESULTS_DIR)/6_1_fill.odb
 puts "Route ECO end: $inserted delay cells on [llength [lsort -unique $touched]] nets,\
   setup [eco_worst max slow] ps at slow, hold [eco_worst min fast] ps at fast"
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -45,6 +45,8 @@ r32    GDS, sign-off  71,749        +11.1     0           +3.9      0          0
 r33    fill stage     --            --        --          --        0          --     --      r33_three_lane_region_trials.rst
 r34    placement      --            --        --          --        --         --     --      r34_three_lane_corner_blockage.rst
 r35    GDS, sign-off  72,177        +35.5     0           +0.9      0          1      14,399  r35_four_lane_closure_run.rst
+r36    fill stage     --            --        --          --        0          --     --      r36_three_lane_route_eco.rst
+r37    GDS, sign-off  72,416        +28.7     0           +0.8      0          0      14,419  r37_four_lane_signed_off.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -145,6 +147,12 @@ route ECO was stopped in the fill stage (the flow read -26.3 ps setup and
 -4.9 ps hold there). r34 places the three-lane macro with the corner top
 blockage and stops at placement. r35 is ``make spmv4-signoff`` of 943a288
 from the floorplan on, in r32's checkout, not a clean run.
+r36 is ``make signoff`` of the three-lane macro at a0f94e0 in the working
+build, which stopped in the fill stage's route ECO, and two trials of that
+ECO on its routed database; its overflow column is global route's. r37 is
+``make spmv4-signoff`` of a0f94e0 in the working build, not a clean run (its
+detailed route ran twice); its area is the sign-off command's, cells and
+macros.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

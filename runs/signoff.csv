@@ -21,17 +21,17 @@ bugle_spmv4,bench_cycles,4583
 bugle_spmv4,bench_lanes,4
 bugle_spmv4,bench_nnz_per_kcycle,4000
 bugle_spmv4,bench_xload_cycles,256
-bugle_spmv4,cell_area_um2,10243
+bugle_spmv4,cell_area_um2,10205.4
 bugle_spmv4,core_area_um2,25985.5
 bugle_spmv4,die_area_um2,27435.6
 bugle_spmv4,excepted_endpoints,448
 bugle_spmv4,exceptions,8
-bugle_spmv4,hold_slack_ns,-0.001898
+bugle_spmv4,hold_slack_ns,0.000838
 bugle_spmv4,max_delays_ns,1
 bugle_spmv4,nnz_per_lane_kcycle,1000
 bugle_spmv4,period_ns,1
-bugle_spmv4,power_mw,71.9074
-bugle_spmv4,setup_slack_ns,0.022937
-bugle_spmv4,synth_cells,70143
+bugle_spmv4,power_mw,71.7836
+bugle_spmv4,setup_slack_ns,0.02873
+bugle_spmv4,synth_cells,69967
 bugle_spmv4,timed_endpoints,44544
-bugle_spmv4,wire_length_um,351971
+bugle_spmv4,wire_length_um,352845

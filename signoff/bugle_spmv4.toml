@@ -74,5 +74,16 @@ text = ["default: begin"]
 reason = "state_q leaves reset as STATE_HEADER and every arm of the state machine assigns one of its five states. Codes 5 to 7 come only from scan shift in the netlist, and the default arm returns them to STATE_HEADER."
 
 # HAND-OFF VIEWS
-# The derivative's views are committed once its layout is signed off, with
-# [[rebuilt]] entries like the three-lane macro's.
+# The LEF abstract and the Liberty views at SS and FF are committed under views/
+# from the closing run, and must match what `make spmv4-views` builds.
+[[rebuilt]]
+committed = "views/bugle_spmv4.lef"
+built = "build/spmv4/handoff/bugle_spmv4.lef"
+
+[[rebuilt]]
+committed = "views/bugle_spmv4_slow.lib"
+built = "build/spmv4/handoff/bugle_spmv4_slow.lib"
+
+[[rebuilt]]
+committed = "views/bugle_spmv4_fast.lib"
+built = "build/spmv4/handoff/bugle_spmv4_fast.lib"

@@ -8,6 +8,9 @@ lanes, so each copy takes 3 G nonzeros/s at 1.0 GHz, and a matrix source must
 pack at most three nonzeros into a group. The figures below come from run r22
 (the clean ``make signoff`` of commit 5798b12, whose build passed
 ``signoff run --release``; see the README) unless a line names another run.
+They are release 1.0's. The views now in ``views/`` are those of run r38,
+and where its figures differ they are given under `Changes since release
+1.0`_; the pins, supply straps and budgets are the same.
 
 A parent can hold either macro. The four-lane derivative, macro name
 ``bugle_spmv4``, has the ports, pin edges, port budgets, clocks and modes of
@@ -405,8 +408,9 @@ Its top holds the engine as ``u_core``, and every instance name inside it
 starts with ``u_core/``. The ports, pin edges and layers, port budgets, clocks,
 modes, resets, ring and scan ports are those of ``bugle_spmv``, and the
 sections above hold for it except where this one says otherwise. The figures
-below come from run r35 (``make spmv4-signoff`` of 943a288), which is not
-signed off (see the README), unless a line names another run.
+below come from run r37 (``make spmv4-signoff`` of a0f94e0, signed off by
+``signoff run --record`` on its build, see the README), unless a line names
+another run.
 
 Four-lane footprint and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -454,15 +458,18 @@ Four-lane supply
 ~~~~~~~~~~~~~~~~
 
 The parent's grid must land on every M9 strap, as for ``bugle_spmv``. The
-macro's own static drop, fed at every strap, is 0.79% of the 0.7 V supply
-(5.52 mV on VDD, 5.24 mV on VSS) at 71.8 mW of workload power at the typical
+macro's own static drop, fed at every strap, is 1.02% of the 0.7 V supply
+(7.13 mV on VDD, 6.12 mV on VSS) at 71.8 mW of workload power at the typical
 corner, against the limit of 3% per rail. Where the macro and the parent
-share one 3% budget, the parent has 2.21% (15.5 mV at 0.7 V) left to the
+share one 3% budget, the parent has 1.98% (13.9 mV at 0.7 V) left to the
 straps.
 
-The worst node of both rails stands in lane 0's channel between its
-dictionary and x window in the north row (VDD at x 56.8, y 111.0 um, VSS at
-x 57.4, y 110.7 um). The figure is lower than the 1.08% of ``bugle_spmv`` (r29) at
+The worst node of both rails in r37 is a level-6 buffer of the ``clk`` tree
+(``clkbuf_6_29_0_clk_regs``) in lane 0's channel between its dictionary and
+x window in the north row (VDD at x 57.1, y 97.5 um, VSS at x 57.1, y 97.2
+um); in r35 it stood in the same channel at y 111 um and read 0.79%. The
+explanation below was made on r29 and r30 and not repeated on r37. The
+figure of r35 was lower than the 1.08% of ``bugle_spmv`` (r29) at
 a fifth more power. We compared the two macros on r29 and r30, whose worst VSS
 node is the same buffer, and the cause is where the clock tree's buffers land:
 
@@ -481,7 +488,8 @@ node is the same buffer, and the cause is where the clock tree's buffers land:
 
 The grid is the same per unit area in both macros, and their power densities
 differ by 1.5%. The figure therefore depends on placement and will move with
-any change to it, as it did from r30 (5.9 mV on VSS, 5.5 mV on VDD) to r35.
+any change to it, as it did from r30 (5.9 mV on VSS, 5.5 mV on VDD) to r35
+and again to r37 (6.1 and 7.1 mV).
 More M5 in the SRAM channels would remove the hot spot. Note that the flow's
 own analysis, at SS and 0.63 V with vectorless power, read 2.95% on its worse
 rail for this macro in r30, against 2.78% for ``bugle_spmv`` (r29).
@@ -495,16 +503,16 @@ figures on the routed database and its parasitics give, for ``clk``:
 =====================================  ===============  ===============
 figure                                 SS               FF
 =====================================  ===============  ===============
-insertion delay                        159.2 to         105.2 to
-                                       332.3 ps         212.7 ps
-insertion delay, median                293.3 ps         183.5 ps
-mean arrival at the 419 port           301.9 ps         189.5 ps
+insertion delay                        158.6 to         105.0 to
+                                       324.0 ps         207.0 ps
+insertion delay, median                294.1 ps         184.1 ps
+mean arrival at the 419 port           301.2 ps         189.6 ps
 registers
-port registers, worst from that mean   21.5 ps          15.1 ps
+port registers, worst from that mean   20.8 ps          15.3 ps
 =====================================  ===============  ===============
 
 The port budgets count from the mean arrival that each Liberty view states in
-its header, 259.6 ps at SS and 166.3 ps at FF in r35. The views' session takes
+its header, 259.0 ps at SS and 165.9 ps at FF in r37. The views' session takes
 that mean over every register of ``clk``, midway between the early and late
 arrival, while the table gives late arrivals at the port registers alone, and
 the two figures differ for that reason. A parent that times the macro with
@@ -536,7 +544,7 @@ four-lane cases (4,583 ns) in ``func`` at the typical corner, with ``clk`` at
 group              power mW
 =================  ========
 sequential         12.04
-combinational      8.67
+combinational      8.69
 clock              8.47
 eight SRAMs        42.59
 total              71.78
@@ -568,10 +576,11 @@ and FF in r30.
 - ``6_final.gds``, ``6_final.v`` and ``6_final.spef``: the layout, netlist and
   parasitics.
 
-The derivative's views are not committed yet, because the macro is not signed
-off. Once it is, its LEF and both Liberty views go into ``views/`` and the
-sign-off command's rebuilt check holds them to each new build. The GDS,
-netlist, SPEF and SDC are rebuilt from a clean checkout.
+The LEF and both Liberty views of r37 are committed in ``views/``, and the
+sign-off command's rebuilt check holds them to each new build
+(``[[rebuilt]]`` in ``signoff/bugle_spmv4.toml``). The GDS, netlist, SPEF and
+SDC are rebuilt by ``make spmv4-views`` from a clean checkout. r37's views
+read back at SS and FF.
 
 The Liberty arcs are scalar, as for ``bugle_spmv``. Read back at SS in r30, the
 Liberty was optimistic against flat timing of the block by 35 to 53 ps of setup
@@ -607,16 +616,22 @@ differences.
   error that the host did not expect can mean a stream sent to the wrong
   macro. A stream encoded for three lanes runs on ``bugle_spmv4`` unchanged,
   at up to three nonzeros a cycle.
-- Hold inside the macro is thin at FF (+0.9 ps worst in r35), so
+- Hold inside the macro is thin at FF (+0.8 ps worst in r37), so
   a flat run of the top must confirm it.
 
 Changes since release 1.0
 -------------------------
 
 The three-lane macro of later commits has the function of release 1.0, but
-its netlist and layout differ from release 1.0's, and so will its Liberty
-views once it is closed again (the LEF is unchanged, r31). Until then the views
-in ``views/`` are release 1.0's, built from the tag ``v1.0``.
+its netlist, layout and Liberty views differ from release 1.0's (the LEF is
+unchanged). The views in ``views/`` are those of run r38, the macro closed
+again from the cleaned RTL; the tag ``v1.0`` builds release 1.0's. Against
+release 1.0, r38 has 13.3 ps more setup slack at SS (+22.7 ps), 1.9 ps less
+hold slack at FF (+2.8 ps), 39 more cells, the same workload power (59.6
+mW), 0.94% of IR drop against 1.08%, and its port registers 25.7 ps from
+the mean arrival against 35.7 ps. The Liberty header's mean arrival moves
+with the tree, so a parent that timed release 1.0 must take the new
+latency from the new views.
 
 - RTL (e9c57b9). Registers that equalled another register in every cycle from
   reset are taken out, and the logic reads the twin instead. The aligner's
@@ -632,7 +647,15 @@ in ``views/`` are release 1.0's, built from the tag ``v1.0``.
   endpoint that misses the flow's own hold constraint at FF gets delay cells
   at its pin until it reads 3 ps, as long as its setup path keeps 20 ps. The
   new cells are legalized with every other cell locked and only their nets are
-  routed again. A database with no miss is left as it was read.
+  routed again. A database with no miss is left as it was read. Since
+  2a620f6 it extracts in a session of its own and routes only the nets that
+  lost their wires; where it has cells to place, its route is still not
+  shown to end clean (r36). Neither macro needed it in r37 or r38.
+- Flow (a0f94e0, 2a620f6). The flow holds the SRAM clock pins to 28 ps of
+  hold uncertainty (18 ps over sign-off's), and in ``bugle_spmv`` global
+  routing's repair holds them to 36 ps, because routing took 12.1 ps of hold
+  from lane 2's SRAM write-data pins (r36). More hold buffers sit on the
+  SRAM inputs (857 in r38).
 - Flow (289b035). A partial blockage over the top of the south-west corner
   keeps lane 0's multiplier in its row segment.
 - Flow (9b75996, ef726c7). The swap ECO gives SLVT twins to every setup path

@@ -47,6 +47,7 @@ r34    placement      --            --        --          --        --         -
 r35    GDS, sign-off  72,177        +35.5     0           +0.9      0          1      14,399  r35_four_lane_closure_run.rst
 r36    fill stage     --            --        --          --        0          --     --      r36_three_lane_route_eco.rst
 r37    GDS, sign-off  72,416        +28.7     0           +0.8      0          0      14,419  r37_four_lane_signed_off.rst
+r38    GDS, sign-off  63,492        +22.7     0           +2.8      0          0      12,212  r38_three_lane_closed_again.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -153,6 +154,8 @@ ECO on its routed database; its overflow column is global route's. r37 is
 ``make spmv4-signoff`` of a0f94e0 in the working build, not a clean run (its
 detailed route ran twice); its area is the sign-off command's, cells and
 macros.
+r38 is ``make signoff`` of the three-lane macro with the flow of 2a620f6 in
+the working build, not a clean run; its area is the sign-off command's.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

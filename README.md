@@ -11,22 +11,22 @@ macros, which differ only in the lane count (the define `BUGLE_LANES`):
 
 | macro | lanes | SRAM macros | nonzeros per cycle | rate at 1.0 GHz | status |
 | --- | --- | --- | --- | --- | --- |
-| `bugle_spmv` | 3 | 6 | up to 3 | 3 G nonzeros/s | release v1.0 signed off; later commits not closed again |
-| `bugle_spmv4` | 4 | 8 | up to 4 | 4 G nonzeros/s | closure run r35: sign-off fails on 3 slew pins and 1 spacing marker, not signed off |
+| `bugle_spmv` | 3 | 6 | up to 3 | 3 G nonzeros/s | release v1.0 signed off; closed again in run r38 (not a clean run), release 1.1 not made |
+| `bugle_spmv4` | 4 | 8 | up to 4 | 4 G nonzeros/s | signed off on run r37's build (not a clean run), not released |
 
 ![Routed layout of bugle_spmv](runs/bugle_spmv_routed.png)
 
-The picture is the routed three-lane macro of run r22 (`make signoff` of
-5798b12), M2 to M7 only (M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7
+The picture is the routed three-lane macro of run r38 (`make signoff` with
+the flow of 2a620f6), M2 to M7 only (M2 blue, M3 green, M4 orange, M5 red, M6 purple, M7
 black): the aligner at the west edge, the north SRAM row with lanes 0 and 1,
 lane 2 under lane 1 in the south row, and the multipliers, tree, accumulator
 and the result FIFO's register file in its strip at the east edge. The
-placement of the same run, with a legend of its units, is in
+placement of release 1.0's run r22, with a legend of its units, is in
 `runs/bugle_spmv_place.png`.
 
 ![Routed layout of bugle_spmv4](runs/bugle_spmv4_routed.png)
 
-The second picture is the routed four-lane macro of run r35, drawn the same
+The second picture is the routed four-lane macro of run r37, drawn the same
 way: two lanes in each SRAM row, the north row flush with the north edge and
 the south row with the south edge, the aligner and the multipliers of lanes
 0 and 2 in the west strip, the extractor and decoders at the band's west
@@ -34,40 +34,58 @@ end, the multipliers of lanes 1 and 3 east of the rows, then the tree, the
 accumulator and the result FIFO's strip. Its placement with the legend is
 `runs/bugle_spmv4_place.png`.
 
-## bugle_spmv: release v1.0, closure for release 1.1 open
+## bugle_spmv: release v1.0; closed again for release 1.1, not released
 
 **Status: release v1.0 (tag `v1.0` on 22acb71) is signed off; the build of
-later commits is not.** Run r23, `make signoff` from a clean checkout of
-22acb71, gave `SIGNOFF PASS` with 30 checks and every project check passing,
-and `signoff run --release` on its build passed (`runs/r23_closing_run.rst`).
-That tag stays as it is and builds release 1.0 from its own checkout.
+run r38 is signed off too, and release 1.1 is not made.** Run r23, `make
+signoff` from a clean checkout of 22acb71, gave `SIGNOFF PASS` with 30
+checks and every project check passing, and `signoff run --release` on its
+build passed (`runs/r23_closing_run.rst`). That tag stays as it is and
+builds release 1.0 from its own checkout.
 
 Commit e9c57b9 changed shared RTL after release, for the derivative's `rtl`
 miss (records r27, r28): it takes out four registers that equalled another in
 every cycle from reset (the aligner's `count_block_q`, each gather's
 `window_read_q`, stage 0 of the accumulator's `buffer_open`) and declares
-`loop_slot` packed. The function is unchanged: the bench passed at both lane
-counts and `rtl` passed on the floorplan and routed netlists. The three-lane
-netlist, layout and views therefore differ from release 1.0's, and the macro
-is being closed again for release 1.1:
+`loop_slot` packed. The function is unchanged: the bench, gate simulation
+and `rtl` passed at both lane counts (r31, r38). The macro was closed again:
 
-- r31 (`make signoff` from a clean checkout of e9c57b9, with release 1.0's
-  flow): `SIGNOFF FAIL` on `rebuilt` alone (the committed Liberty views are
-  release 1.0's), with 29 checks passing, setup +18.8 ps at SS and hold
-  +3.0 ps at FF. The project's floorplan check failed: 11.4% of lane 0's
-  multiplier stands outside its row segment against 10% (9.8% in release
-  1.0). The flow's own hold after the swap ECO was -2.5 ps at FF
-  (`runs/r31_three_lane_cleaned_rtl.rst`).
-- r33: an inclusive region for the multiplier pushed the aligner out of its
-  region (11.0%) and cost setup; one for the aligner as well failed detailed
-  placement. Both were taken out. The post-route hold ECO, which the flow
-  now runs in its fill stage, rerouted the whole block on that database
-  instead of four nets and was stopped (`runs/r33_three_lane_region_trials.rst`).
+- r31 (release 1.0's flow): lane 0's multiplier 11.4% outside its row
+  segment, and the flow's own hold -2.5 ps at FF.
+- r34: a partial blockage over the top of the south-west corner (289b035)
+  keeps the multiplier in its segment (2.3% at placement).
+- r36: the post-route hold ECO rerouted the whole block because its session
+  extracted the database it then routed, and the router assigned tracks to
+  every net. Both are fixed in `flow/route_eco.tcl`, but its route still
+  stopped on a pin without an access point (`runs/r36_three_lane_route_eco.rst`).
+- r38: global route's repair meets the SRAM clock pins' hold against 8 ps
+  more than the flow's margin, since routing took 12.1 ps there in r36. The
+  flow's own hold is +2.8 ps, and sign-off gave `SIGNOFF OPEN` with only
+  `rebuilt` open (the committed views were release 1.0's). With the views of
+  that build committed and the pending rows taken out, `signoff run
+  signoff/bugle_spmv.toml --record` on the same build gave the verdict in
+  the table below (`runs/r38_three_lane_closed_again.rst`).
 
-Until both are fixed, `make signoff` of the three-lane macro at this commit
-is expected to fail the floorplan check, and its route ECO to run as long as a
-detailed route. `make release-match` compares each macro's netlist with one
-synthesised from the tag v1.1, which does not exist yet.
+r38 is not a clean run, so release 1.1 still needs a clean `make signoff`
+of the release commit. `make release-match` compares each macro's netlist
+with one synthesised from the tag v1.1, which does not exist yet; once it
+does, the three-lane build is compared with v1.1's and no longer with
+v1.0's.
+
+| figure | release 1.0 (r22, r23) | r38 |
+| --- | --- | --- |
+| setup slack, SS | +9.4 ps | +22.7 ps |
+| hold slack, FF | +4.7 ps | +2.8 ps |
+| flow's own hold after the ECOs | -4.8 ps | +2.8 ps |
+| placed cells | 63,453 | 63,492 |
+| hold buffers | 3,561 after the tree | 4,055 (857 SRAM inputs, 1,825 functional, 1,373 shift) |
+| wire | 293,087 um | 298,097 um |
+| power | 59.6 mW | 59.6 mW |
+| IR drop | 1.08% | 0.94% |
+| clock slew at typical | 45.4 ps | 47.2 ps |
+| port registers from the mean | 35.7 ps | 25.7 ps |
+| SLVT share | 13.1% | 11.8% |
+| utilization, routed | 56.0% | 56.1% |
 
 **RTL freeze.** The RTL was frozen at commit 757f203 (three lanes), with the
 outline fixed at RTL freeze: core 186.624 x 116.640 um (432 rows, 1.6:1) and
@@ -122,70 +140,74 @@ the SRAMs rest on their typical-only views and are estimates.
 
 ## bugle_spmv4: the four-lane derivative
 
-**Status: not signed off.** Run r35, `make spmv4-signoff` of 943a288 from the
-floorplan on (not a clean run), gave `SIGNOFF FAIL` with 26 checks passing and
-three failing (`runs/r35_four_lane_closure_run.rst`):
+**Status: signed off on the build of run r37; not released.** Run r37,
+`make spmv4-signoff` of a0f94e0 in the working build (not a clean run: its
+detailed route was killed for memory by a probe beside it and ran again),
+failed sign-off only on its four pending rows, each because nothing failed
+under it any more. With those rows taken out and the views committed (commit
+2a620f6), `signoff run signoff/bugle_spmv4.toml --record` on the same build
+gave `SIGNOFF PASS` with 29 checks passed, `rebuilt` 3 of 3 among them, and
+every project check passed (`runs/r37_four_lane_signed_off.rst`). Release
+1.1 needs a clean `make spmv4-signoff` from the release commit, which has
+not run.
 
-- `electrical`: three scan-in pins of result FIFO entries at up to 337.3 ps
-  against 320 ps at SS, in func and shift. The chain order by clock gate
-  walks each entry from bit 63 down, so an entry's bit 0 drives the next
-  entry's bit 63 over 107 um. The walk should turn at every entry; that
-  change is not made.
-- `routing` and `drc`: one M2 corner-to-corner spacing between two nets of
-  the extractor at (47.26, 82.72) um, which the router did not report.
+The misses of r25 and r35 are closed at their causes:
 
-Every project check passed. The misses of r25 are closed at their causes:
-`rtl` passes (the four duplicate registers taken out, e9c57b9), hold passes in
-both modes (scan chains ordered by clock gate, 863 cross-gate links down to
-46, and shift-link hold buffers from 1,498 to 543; the flow's own hold reads
-+0.4 ps with its SRAM margin), and r25's slew net and r32's 76 slew pins are
-gone with a fanout limit of 40 in the flow's repair. Setup reads +35.5 ps at
-SS after the swap ECO's SLVT twins on the pointer loop; before the ECO the
-loop read +9.0 ps, 13.9 ps under r25, which the fanout limit did not recover.
-Each miss has its row in `signoff/pending`. The views are built and read back
-but not committed, and `runs/signoff.csv` still holds r30's figures, which
-r35's record check held within their bands.
+- `rtl`: the four duplicate registers taken out (e9c57b9); passes.
+- Hold: scan chains ordered by clock gate (863 cross-gate links down to 46),
+  each gate's group walked from the end nearest the flop before it, so that
+  no shift link crosses a FIFO entry's height; hold +0.8 ps at FF in both
+  modes, and the flow's own hold +0.8 ps with its SRAM margin.
+- Slew: the fanout limit of 40 in the flow's repair took r25's select net
+  and r32's 76 pins; the turned chain walk took r35's three FIFO scan-in
+  pins. Worst slew 302.9 ps at SS against 320 ps.
+- Routing and DRC: r35's M2 corner spacing did not come back (0 router
+  violations, no judged marker).
+
+Setup reads +28.7 ps at SS after the swap ECO's SLVT twins on the pointer
+loop (+12.5 ps before it). Record r24's fixes of the loop (the pointer
+copies' clock, the layers of its long nets) are still not made.
 
 **RTL freeze and outline.** The derivative's RTL froze at 4547d77 and changed
 once since, in e9c57b9 (above, shared with the three-lane macro). Its outline
 is core 203.904 x 127.440 um (472 rows, 1.6:1, 54.0% with the macros) and die
 208.224 x 131.760 um (27,435.6 um2), in `flow/bugle_spmv4.mk`, which the
-locked limits now hold as a goal (27,430 to 27,440 um2).
+locked limits hold as a goal (27,430 to 27,440 um2).
 
 ### Targets and results
 
-Figures come from run r35 unless the source says otherwise. Power, IR drop
-and paths through the SRAMs rest on typical-only SRAM views and are
-estimates.
+Figures come from run r37 and the record run on its build unless the source
+says otherwise. Power, IR drop and paths through the SRAMs rest on
+typical-only SRAM views and are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| lanes | 4 | 4; the top is `bugle_spmv4` in the netlist, LEF, Liberty and GDS | r25, r35 |
+| lanes | 4 | 4; the top is `bugle_spmv4` in the netlist, LEF, Liberty and GDS | r25, r37 |
 | SRAM macros | a private x window and dictionary a lane | 8 | floorplan check |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +35.5 ps worst setup slack (func, SS), extracted | r35 sign-off slack |
-| setup and hold, every mode and corner | no negative slack | 42 of 42 items; worst hold +0.9 ps (FF) | r35 sign-off slack |
-| slew, capacitance, fanout | as Liberty and the SDC | open: 11 of 15 items; 3 FIFO scan-in pins at up to 337.3 ps against 320 ps at SS | r35 electrical |
-| routing, DRC | no violation | open: one M2 corner spacing at (47.26, 82.72) um | r35 routing, drc |
-| port registers near the mean arrival | 50 ps | 27.3 ps (sign-off); 21.5 ps at SS, 15.1 ps at FF (own) | r35 clocks, clock figures |
-| clock slew at typical | 60 ps | 45.4 ps | r35 clocks |
-| insertion delay | | 159 to 332 ps at SS, median 293 ps; 105 to 213 ps at FF | r35 clock figures |
-| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 4,000 per 1,000 cycles at 4 lanes (4.0 G nonzeros/s at 1.0 GHz) | r35 bench, goals |
-| x window reload | 256 cycles or fewer | 256 | r35 bench, goals |
-| testbench on RTL and netlists | every run passes | 12 of 12 on RTL; gate simulation 24 of 24 | r35 bench, gatesim |
-| coverage | 90% lines and branches | 100% lines, 100% branches (one unreachable state arm excluded) | r35 coverage |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught | r35 mutants, `doc/mutants.rst` |
-| RTL match | pass | pass, 6 of 6 items | r35 rtl |
-| equivalence, structure, crossings, LVS | pass | pass | r35 sign-off |
-| placed cells | about 73,000 (the plan) | 72,177 | r35 |
-| outline | core 1.6:1 at 54%, wide east to west; die area goal 27,430 to 27,440 um2 | die 27,435.6 um2; 54.0% at the floorplan, 55.4% routed | r35 goals, clock figures |
-| SLVT share | at most 25% of cells | 12.1% | r35 clock figures |
-| bit-sliced registers | within 1 um of their sites, in bit order | 3,994 registers in 55 columns, worst 0.000 um | r35 bit-slice check |
-| scan | chains per clock domain on the same ports | 7 chains of 1,517 flops on `clk`, 1 of 223 on `ring_clk`; shift simulation passes | r35 scan-sim |
-| four-state simulation | no control output unknown after reset | passes | r35 four-state |
-| static IR drop | 3% per rail | 0.79% (5.52 mV) at 71.8 mW | r35 ir, power |
-| unit regions | each unit within 10% of its region | every unit within; lane 3's multiplier 9.3% outside, the most | r35 floorplan check |
-| hold buffers | counted by class | 3,026 (4.2% of cells): 1,923 functional, 543 shift links, 560 SRAM inputs | r35 hold classes |
-| hand-off views | read back in a parent | pass at SS and FF; not committed, since the macro is not signed off | r35 views check |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +28.7 ps worst setup slack (func, SS), extracted | r37 sign-off slack |
+| setup and hold, every mode and corner | no negative slack | 42 of 42 items; worst hold +0.8 ps (FF) | r37 sign-off slack |
+| slew, capacitance, fanout | as Liberty and the SDC | pass in both modes at every corner; worst slew 302.9 ps at SS against 320 ps | r37 electrical |
+| routing, DRC | no violation | 0 router violations; no judged marker in 59 of 294 windows | r37 routing, drc |
+| port registers near the mean arrival | 50 ps | 27.1 ps (sign-off); 20.8 ps at SS, 15.3 ps at FF (own) | r37 clocks, clock figures |
+| clock slew at typical | 60 ps | 54.7 ps | r37 clocks, clock figures |
+| insertion delay | | 159 to 324 ps at SS, median 294 ps; 105 to 207 ps at FF | r37 clock figures |
+| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 4,000 per 1,000 cycles at 4 lanes (4.0 G nonzeros/s at 1.0 GHz) | r37 bench, goals |
+| x window reload | 256 cycles or fewer | 256 | r37 bench, goals |
+| testbench on RTL and netlists | every run passes | bench 16 of 16 items; gate simulation 24 of 24 | r37 bench, gatesim |
+| coverage | 90% lines and branches | 100% lines, 100% branches (one unreachable state arm excluded) | r37 coverage |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught | r37 mutants, `doc/mutants.rst` |
+| RTL match | pass | pass, 6 of 6 items | r37 rtl |
+| equivalence, structure, crossings, LVS | pass | pass | r37 sign-off |
+| placed cells | about 73,000 (the plan) | 72,416 | r37 |
+| outline | core 1.6:1 at 54%, wide east to west; die area goal 27,430 to 27,440 um2 | die 27,435.6 um2; 54.0% at the floorplan, 55.5% routed | r37 goals, clock figures |
+| SLVT share | at most 25% of cells | 12.1% | r37 clock figures |
+| bit-sliced registers | within 1 um of their sites, in bit order | 3,994 registers in 55 columns, worst 0.000 um | r37 bit-slice check |
+| scan | chains per clock domain on the same ports | 7 chains of 1,517 flops on `clk`, 1 of 223 on `ring_clk`; shift simulation passes | r37 scan-sim |
+| four-state simulation | no control output unknown after reset | passes | r37 four-state |
+| static IR drop | 3% per rail | 1.02% (7.13 mV) at 71.8 mW | r37 ir, power |
+| unit regions | each unit within 10% of its region | every unit within; lane 3's multiplier 9.3% outside, the most | r37 floorplan check |
+| hold buffers | counted by class | 3,267 (4.5% of cells): 2,042 functional, 592 shift links, 633 SRAM inputs | r37 hold classes |
+| hand-off views | read back in a parent; committed views rebuilt | pass at SS and FF; `views/bugle_spmv4*` match the build (rebuilt, 3 of 3) | r37 views check, record run |
 
 ## What is closed and what is open
 
@@ -195,34 +217,38 @@ coverage of 100% of lines and branches at both lane counts and mutants 29 of
 30 and 19 of 20 (three lanes) and 30 of 30 and 19 of 20 (four lanes); the
 design review rows through W7 (`doc/design_review.rst`); constraints for both
 modes; the flow to GDS with its project scripts; the shift and four-state
-simulations; CI for both macros (14 min from a clean clone of b9f85da, on a
-loaded machine).
+simulations; CI for both macros (see the CI line below).
 
 Release 1.1 is not made: no commit has had both clean runs, and no tag v1.1
-is set. What stands in the way, each with its row in `signoff/pending`:
-
-- `bugle_spmv4`, r35: three FIFO scan-in pins over the slew limit at SS (the
-  chain walk should turn at every entry) and one M2 corner spacing marker.
-- `bugle_spmv`: no routed run of the current flow. r31 (cleaned RTL, release
-  1.0's flow) failed only `rebuilt` at sign-off, and lane 0's multiplier
-  region in the project's check; the corner top blockage fixes that at
-  placement (r34), unrouted. The flow's own hold after the ECOs read -2.5 ps
-  in r31, and the route ECO, which should take it, rerouted the whole block
-  when it had work to do (r33); it is not shown to work where it triggers.
-- The committed three-lane views are release 1.0's, and the derivative's are
-  not committed; `runs/signoff.csv` holds release 1.0's and r30's figures.
+is set. `signoff/pending` is empty. Both macros are signed off on the
+builds of r37 and r38, each of the working build and not a clean run, and
+their views, `[[rebuilt]]` entries and `runs/signoff.csv` figures come from
+those builds. What remains for the release is one commit with a clean
+`make signoff` and a clean `make spmv4-signoff` from a checkout of it, each
+`SIGNOFF PASS` with every project check passing, `signoff run --release` on
+each build, the tag v1.1 and a release section here. Both runs start from
+synthesis, since the flow's settings changed after r37 (the global-route
+hooks, which do nothing at four lanes): the derivative's clean run shows
+whether its build is unchanged, and its `rebuilt` and `record` checks hold
+it to r37's views and figures.
 
 Other open items:
 
-- Hold at FF is thin in both macros (+3.0 ps in r31, +0.9 ps in r35).
-- Setup of the derivative's pointer loop before the swap ECO read +9.0 ps in
-  r35 against r25's +22.9 ps; the ECO's SLVT twins take it to +35.5 ps.
+- The post-route hold ECO (`flow/route_eco.tcl`) is not shown to end clean
+  where it has cells to place: in r36 its route left 344 spacing violations
+  around the new cells and stopped on a pin without an access point
+  (DRT-1231). Neither macro needs it in r37 or r38 (the flow's own hold is
+  +0.8 and +2.8 ps), but a run that misses hold after routing would fail in
+  the fill stage.
+- Hold at FF is thin in both macros (+2.8 ps in r38, +0.8 ps in r37).
+- Setup of the derivative's pointer loop before the swap ECO read +12.5 ps
+  in r37 against r25's +22.9 ps; the ECO's SLVT twins take it to +28.7 ps.
   Record r24's fixes (the pointer copies' clock, the layers of the loop's
   long nets) are still not made, and r32 shows 45 ps of launch-to-capture
   clock skew on the worst loop path.
 - The largest hold class is functional: most of its buffers sit on the
   `mat_tdata` and `xld_tdata` inputs, whose capture registers stand by their
-  pins with a 0 ps minimum input delay (r25, r35). No budget change was
+  pins with a 0 ps minimum input delay (r25, r35, r37). No budget change was
   tried.
 - The static IR difference between the macros is explained in the
   integration notes (worst node on a single-fed channel rail); the flow's own
@@ -283,13 +309,14 @@ four lanes against their generator, the four-state Icarus simulation of the
 RTL of both macros, `signoff run signoff/NAME.toml --only
 lock,design,bench,mutants,coverage` for both, and for both the flow through
 global placement, `signoff run --early` on the placed database and the
-floorplan, scan and bit-slice checks. `.ci/run` took 14 min 1 s from a clean
-clone of b9f85da with an empty `HOME`, beside a detailed route.
+floorplan, scan and bit-slice checks. `.ci/run` took 10 min 45 s and passed from a
+clean clone of 2a620f6 with an empty `HOME`, beside a sign-off run (the CI
+line of this README).
 
 The whole sign-off, which took 1 h 17 min from a clean checkout on this
 machine for release 1.0 (r22; detailed routing alone took 41 min on eight
-threads and 22.3 GB; routing now runs on twelve, and the derivative's took
-44 min and 26.9 GB in r35). The two macros' detailed routes, and a route ECO
+threads and 22.3 GB; routing now runs on twelve: 55 min and 23.6 GB for the
+three-lane macro in r36, 48 min and 27.1 GB for the derivative in r37). The two macros' detailed routes, and a route ECO
 that has work to do, each take a whole route's memory, so no two may run at
 once on this 48 GB machine:
 

@@ -272,7 +272,8 @@ link_design bugle_parent
 # The block's arcs already carry its derates, so they are taken off again.
 # With an ideal clock, OpenSTA takes the block's clock tree path out of every arc
 # and expects the pin's latency to stand for it. The budgets count from the mean
-# arrival at the port registers, so each pin gets its tree delay less that mean.
+# arrival over every register of its clock (the views' header), so each pin gets
+# its tree delay less that mean.
 set core_period 1000
 source $project/constraints/func.sdc
 source $project/constraints/bugle_spmv.sdc

@@ -27,7 +27,8 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Budgets count from the mean clock arrival at the port registers.
+# Budgets count from the register nearest the mean clock arrival over all the
+# registers of each clock (at_mean_arrival).
 source /opt/signoff/sdc.tcl
 set core_arrival [at_mean_arrival clk]
 set ring_arrival [at_mean_arrival ring_clk]

@@ -76,7 +76,8 @@ Clocks
 ``clk`` (1.0 GHz in ``func``) and ``ring_clk`` (100 MHz) are asynchronous to
 each other, and both run at 100 MHz in ``shift``. Each has its own tree inside
 the macro. The insertion delay from the ``clk`` pin to the registers is
-146 to 317 ps at SS (median 279 ps), 95 to 203 ps at FF (median 172 ps), and the mean arrival at the port registers, from which the port
+146 to 317 ps at SS (median 279 ps), 95 to 203 ps at FF (median 172 ps), and
+the mean arrival over all the registers of ``clk``, from which the port
 budgets count, is stated in each Liberty view. A parent that times the macro
 with ideal clocks must set the latency at the macro's clock pin to the
 Liberty's clock tree path less that mean, because OpenSTA removes the tree
@@ -120,7 +121,8 @@ two reset synchronisers (five flip-flops each) are off the chains.
 Timing at the boundary
 ----------------------
 
-Port budgets count from the mean clock arrival at the macro's port registers.
+Port budgets count from the mean clock arrival over all the registers of each
+clock; the port registers stand within 30 ps of that mean.
 The fabric's own launch and capture must fit the budgets below.
 
 ==========  ===========================  ==============================

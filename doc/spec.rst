@@ -661,10 +661,11 @@ otherwise give the macros a tree of their own, clocked well ahead of the
 registers that feed them. Clock gates are ICG cells, one for each result FIFO
 entry, and the tree builder balances their branches with the rest.
 
-Port budgets count from the mean clock arrival at the port registers, so the
-constraints are read again once the tree is built and before any timing
-repair. The port registers of each clock must arrive within 5% of the period
-or 30 ps of that mean, and the clock slew at every register must be at most
+Port budgets count from the mean clock arrival over all the registers of each
+clock (the reference is the register nearest that mean), so the constraints
+are read again once the tree is built and before any timing repair. The port
+registers of each clock must arrive within 5% of the period or 30 ps of that
+mean, and the clock slew at every register must be at most
 60 ps at the typical corner.
 
 Hold is repaired in three steps, each against more than sign-off's 10 ps of

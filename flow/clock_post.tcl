@@ -1,8 +1,8 @@
 source $::env(FLOW_DIR)/sram_clocks.tcl
 
 # CONSTRAINTS AGAIN
-# Port budgets count from the mean arrival at the port registers, which only
-# exists once the tree is built.
+# Port budgets count from the register nearest the mean arrival over all the
+# registers of each clock, which only exists once the tree is built.
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 

@@ -61,7 +61,7 @@ foreach {name type} {VDD primary_power VSS primary_ground} {
 
 set header "/* Written by flow/views.tcl from 6_final.odb and 6_final.spef at the $corner corner. */\n"
 append header "/* $note */\n"
-append header [format "/* Mean clock arrival at the port registers: clk %.1f ps, ring_clk %.1f ps. */\n" \
+append header [format "/* Mean clock arrival over every register of each clock: clk %.1f ps, ring_clk %.1f ps. */\n" \
   $core_arrival $ring_arrival]
 set stream [open $results/${design}_$corner.lib w]
 puts -nonewline $stream "$header$text"

@@ -38,6 +38,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=4 \
 	DONT_USE_CELLS='$(DONT_USE)'
 
+.PHONY: ir-nodes
 .PHONY: ci signoff views check-views clock-figures routed-picture synth outline floorplan place cts route grt finish early check-floorplan check-bit-slice check-bit-slice-fault hold-classes paths picture clean-flow
 
 synth:
@@ -127,6 +128,13 @@ check-bit-slice-fault:
 hold-classes:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_classes.tcl ODB_FILE=$(RESULTS)/$(CHECK_ODB) \
 		RUN_LOG_NAME_STEM=6_7_hold_classes
+
+# The final report's static IR analysis again on 6_final.odb, with each rail's
+# node voltages written out and the worst node and the cells around it named.
+IR_NODES_DIR = $(CHECKS_DIR)/ir_nodes
+ir-nodes:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_nodes.tcl IR_NODES_DIR=$(IR_NODES_DIR) \
+		RUN_LOG_NAME_STEM=6_7_ir_nodes
 
 paths:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/path_classes.tcl ODB_FILE=$(RESULTS)/3_place.odb \

@@ -8,9 +8,10 @@ lanes, so each copy takes 3 G nonzeros/s at 1.0 GHz, and a matrix source must
 pack at most three nonzeros into a group. The figures below come from run r22
 (the clean ``make signoff`` of commit 5798b12, whose build passed
 ``signoff run --release``; see the README) unless a line names another run.
-They are release 1.0's. The views now in ``views/`` are those of run r38,
-and where its figures differ they are given under `Changes since release
-1.0`_; the pins, supply straps and budgets are the same.
+They are release 1.0's. The views now in ``views/`` are those of release
+1.1 (run r39, the clean ``make signoff`` of 3e6750d, which rebuilt r38's
+views), and where its figures differ they are given under `Changes since
+release 1.0`_; the pins, supply straps and budgets are the same.
 
 A parent can hold either macro. The four-lane derivative, macro name
 ``bugle_spmv4``, has the ports, pin edges, port budgets, clocks and modes of
@@ -381,6 +382,26 @@ as record r12 also found. The sources and the M8 and M9 resistance, which
 r12 found to move neither figure, were not tried again, and no run used bump
 or pad sources.
 
+In the release 1.1 layouts (record r41, ``make ir-nodes`` on the routed
+databases of r39 and r40), the flow's own analysis reads 3.12% on VDD and
+3.09% on VSS for ``bugle_spmv`` and 2.63% on both rails for
+``bugle_spmv4``. The three-lane figure is over the specification's 3% per
+rail at vectorless SS power (118 mW); the sign-off figure, with the bench's
+workload at the typical corner, is 0.94%. Both three-lane rails peak in
+lane 0's channel in the north row, 1.3 to 1.9 um east of its dictionary
+(x 41.9 to 42.5, y 107.5 to 107.7 um), among lane 0's multiplier cells (97
+cells within 3 um, 443.9 uW) and a leaf buffer of the ``clk`` tree, on
+rails that the halos leave with one or two stacks to M5. The corner
+blockage of release 1.1 keeps lane 0's multiplier in its row segment, which
+holds that channel. The four-lane rails peak in the west strip, in lane 0's
+multiplier (191 cells within 3 um, 1,115.6 uW on VDD), where every rail
+meets a core M5 strap each 5.4 um: more than twice the current gives a lower
+drop. The sign-off command's worst nodes stand in the same three-lane
+channel (``clkbuf_leaf_219_clk_regs``, x 42.2, y 113.1 um) and, at four
+lanes, in lane 0's channel of the north row (``clkbuf_6_29_0_clk_regs``,
+x 57.1, y 97.5 um). More M5 in the channels would lower both; it was not
+tried on the released layouts.
+
 Estimates
 ---------
 
@@ -411,8 +432,9 @@ starts with ``u_core/``. The ports, pin edges and layers, port budgets, clocks,
 modes, resets, ring and scan ports are those of ``bugle_spmv``, and the
 sections above hold for it except where this one says otherwise. The figures
 below come from run r37 (``make spmv4-signoff`` of a0f94e0, signed off by
-``signoff run --record`` on its build, see the README), unless a line names
-another run.
+``signoff run --record`` on its build), which run r40, the clean ``make
+spmv4-signoff`` of release 1.1 (3e6750d), repeated in every recorded figure
+and view, unless a line names another run.
 
 Four-lane footprint and pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -578,11 +600,12 @@ and FF in r30.
 - ``6_final.gds``, ``6_final.v`` and ``6_final.spef``: the layout, netlist and
   parasitics.
 
-The LEF and both Liberty views of r37 are committed in ``views/``, and the
+The LEF and both Liberty views of r37, rebuilt unchanged by r40, are
+committed in ``views/``, and the
 sign-off command's rebuilt check holds them to each new build
 (``[[rebuilt]]`` in ``signoff/bugle_spmv4.toml``). The GDS, netlist, SPEF and
-SDC are rebuilt by ``make spmv4-views`` from a clean checkout. r37's views
-read back at SS and FF.
+SDC are rebuilt by ``make spmv4-views`` from a clean checkout. The views of
+r37 and r40 read back at SS and FF.
 
 The Liberty arcs are scalar, as for ``bugle_spmv``. Read back at SS in r30, the
 Liberty was optimistic against flat timing of the block by 35 to 53 ps of setup
@@ -618,7 +641,7 @@ differences.
   error that the host did not expect can mean a stream sent to the wrong
   macro. A stream encoded for three lanes runs on ``bugle_spmv4`` unchanged,
   at up to three nonzeros a cycle.
-- Hold inside the macro is thin at FF (+0.8 ps worst in r37), so
+- Hold inside the macro is thin at FF (+0.8 ps worst in r37 and r40), so
   a flat run of the top must confirm it.
 
 Changes since release 1.0
@@ -626,9 +649,9 @@ Changes since release 1.0
 
 The three-lane macro of later commits has the function of release 1.0, but
 its netlist, layout and Liberty views differ from release 1.0's (the LEF is
-unchanged). The views in ``views/`` are those of run r38, the macro closed
-again from the cleaned RTL; the tag ``v1.0`` builds release 1.0's. Against
-release 1.0, r38 has 13.3 ps more setup slack at SS (+22.7 ps), 1.9 ps less
+unchanged). The views in ``views/`` are those of release 1.1 (run r38, the
+macro closed again from the cleaned RTL, rebuilt unchanged by the clean run
+r39); the tag ``v1.0`` builds release 1.0's. Against release 1.0, r39 has 13.3 ps more setup slack at SS (+22.7 ps), 1.9 ps less
 hold slack at FF (+2.8 ps), 39 more cells, the same workload power (59.6
 mW), 0.94% of IR drop against 1.08%, and its port registers 25.7 ps from
 the mean arrival against 35.7 ps. The Liberty header's mean arrival moves
@@ -652,19 +675,22 @@ latency from the new views.
   routed again. A database with no miss is left as it was read. Since
   2a620f6 it extracts in a session of its own and routes only the nets that
   lost their wires; where it has cells to place, its route is still not
-  shown to end clean (r36). Neither macro needed it in r37 or r38.
+  shown to end clean (r36). Neither macro needed it in r37 to r40.
 - Flow (a0f94e0, 2a620f6). The flow holds the SRAM clock pins to 28 ps of
   hold uncertainty (18 ps over sign-off's), and in ``bugle_spmv`` global
   routing's repair holds them to 36 ps, because routing took 12.1 ps of hold
   from lane 2's SRAM write-data pins (r36). More hold buffers sit on the
-  SRAM inputs (857 in r38).
+  SRAM inputs (857 in r38 and r39).
 - Flow (289b035). A partial blockage over the top of the south-west corner
   keeps lane 0's multiplier in its row segment.
 - Flow (9b75996, ef726c7). The swap ECO gives SLVT twins to every setup path
   under 20 ps, in place of 5 ps, and routing runs on twelve threads.
 - ``make release-match`` compares each macro's netlist with one synthesised
-  from the tag ``v1.1``, once that tag is set. It compared the three-lane
-  netlist with ``v1.0`` before.
+  from the tag ``v1.1``, release 1.1 of both macros. It compared the
+  three-lane netlist with ``v1.0`` before.
+- Views (3e6750d). The Liberty header names its clock figure as the mean
+  arrival over every register of each clock, which it always was; it said
+  "at the port registers" before.
 
 The settings added for ``bugle_spmv4`` alone (scan chains ordered by clock
 gate and a fanout limit of 40 in repair) do not apply to ``bugle_spmv``,

@@ -44,5 +44,5 @@ export BUGLE_MAX_FANOUT = 40
 # ROUTING
 # The derivative's routing left its SRAM inputs' hold met by the flow's own
 # margin (+0.8 ps at the fill stage, r37), so its global-route repair keeps
-# the flow's 28 ps at the SRAM clock pins.
+# the flow's 34 ps at the SRAM clock pins.
 export BUGLE_SRAM_HOLD_REPAIR =

@@ -99,6 +99,13 @@ export TNS_END_PERCENT = 100
 # extraction in run r09.
 export HOLD_SLACK_MARGIN = 8
 
+# A parent's flat timing has read hold inside a block 4 to 6 ps worse than the
+# block alone, so the flow's constraints add the top of that range to the
+# hold uncertainty of every clock (constraints/flow.sdc). Each stage that
+# repairs hold (the tree, global route and the fill stage's route ECO) and the
+# swap ECO read it, so sign-off at FF leaves the parent at least 6 ps.
+export BUGLE_PARENT_HOLD = 6
+
 # CLOCK TREE
 # Timing repair waits for the constraints to be read again after the tree, since
 # the port budgets follow the mean arrival at the port registers.
@@ -115,14 +122,16 @@ export CTS_CLUSTER_DIAMETER = 30
 # ROUTING
 export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 
-# Global route's repair meets hold at the SRAM clock pins against 36 ps of
-# uncertainty, 8 ps over the flow's own 28 ps (constraints/flow.sdc), which
-# the stages after it read again: routing took 12.1 ps of hold from lane 2's
-# SRAM write-data pins in r36, 4.1 ps more than HOLD_SLACK_MARGIN covers.
+# The SRAM clock pins take 34 ps of hold uncertainty in the flow
+# (constraints/flow.sdc): sign-off's 10, the parent's 6 and 18 for what
+# extraction takes from the SRAM inputs. Global route's repair meets them
+# against 8 ps more, which the stages after it read again: routing took 12.1
+# ps of hold from lane 2's SRAM write-data pins in r36, 4.1 ps more than
+# HOLD_SLACK_MARGIN covers.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_hold_repair.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_hold_routed.tcl
-export BUGLE_SRAM_HOLD = 28
-export BUGLE_SRAM_HOLD_REPAIR = 36
+export BUGLE_SRAM_HOLD = 34
+export BUGLE_SRAM_HOLD_REPAIR = 42
 
 # The stock arguments, with a violation report after every router iteration, so
 # that the first passes' violations can be placed on the layout.

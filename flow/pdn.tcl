@@ -13,7 +13,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+# M5 pairs every 2.7 um, as over the SRAMs. At 5.4 um the rails in the SRAM
+# channels, which the halos cut to 8 um, reached M5 through one or two stacks,
+# and the flow's vectorless analysis at SS read 3.12% there in the three-lane
+# macro (r41) and 2.63% in the four-lane west strip. At 2.7 um the same
+# layouts read 1.60% and 1.65% (r42). M5 carried 7% of global route's demand.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.75

@@ -12,6 +12,9 @@
 
 set eco_target 3
 set eco_setup_margin 20
+# Endpoints under eco_miss ps take delay cells. Only a trial of the ECO itself
+# raises it (BUGLE_ECO_MISS), so that a database with no miss still gets cells.
+set eco_miss [expr {[info exists ::env(BUGLE_ECO_MISS)] ? $::env(BUGLE_ECO_MISS) : 0}]
 set eco_rounds 4
 set eco_cell HB1xp67_ASAP7_75t_L
 set block [ord::get_db_block]
@@ -46,7 +49,7 @@ source $::env(FLOW_DIR)/layer_rc.tcl
 eco_extract $::eco_source_odb
 set eco_hold [eco_worst min fast]
 puts "Route ECO start: setup [eco_worst max slow] ps at slow, hold $eco_hold ps at fast"
-if {$eco_hold eq "none" || $eco_hold >= 0} {
+if {$eco_hold eq "none" || $eco_hold >= $eco_miss} {
   puts "Route ECO end: no hold miss, database unchanged"
   return
 }
@@ -66,11 +69,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # The first round takes the misses, and later ones those of them still under
   # the target.
   set misses {}
-  foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $eco_target \
+  foreach end [find_timing_paths -path_delay min -scenes fast -slack_max [expr {max($eco_target, $eco_miss)}] \
       -group_path_count 5000 -endpoint_path_count 1] {
     set name [get_full_name [get_property $end endpoint]]
     set slack [get_property $end slack]
-    if {$round == 1 ? $slack < 0 : [lsearch -exact $repaired $name] >= 0} {
+    if {$round == 1 ? $slack < $eco_miss : [lsearch -exact $repaired $name] >= 0} {
       lappend misses [list $name $slack]
     }
   }
@@ -141,7 +144,34 @@ foreach inst $locked {
 check_placement
 
 # REROUTE
-foreach name [lsort -unique $touched] {
+# The nets of the new cells lose their wires, and so do those of every cell
+# within a site row and 2 um of a new cell: in r36 the routed wires beside the
+# new cells left 344 spacing violations that the router's first passes, which
+# keep every routed net, could not mend.
+set reach [expr {2 * $scale}]
+set new_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match *route_eco_hold_* [$inst getName]]} {
+    lappend new_boxes [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach new_box $new_boxes {
+    if {[$box xMax] < [$new_box xMin] - $reach || [$box xMin] > [$new_box xMax] + $reach} continue
+    if {[$box yMax] < [$new_box yMin] - [$new_box getDY] || [$box yMin] > [$new_box yMax] + [$new_box getDY]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched [$net getName]
+      }
+    }
+    break
+  }
+}
+set touched [lsort -unique $touched]
+puts "Route ECO: [llength $touched] nets lose their wires"
+foreach name $touched {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -167,12 +197,26 @@ foreach net [$block getNets] {
 puts "Route ECO: guides kept for $kept nets without wires"
 # The final stage's session has no routing settings, so the router's own
 # arguments are given here as the route stage gives them.
-detailed_route -output_drc $::env(REPORTS_DIR)/6_1_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set drc_report $::env(REPORTS_DIR)/6_1_route_eco_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1
+
+# ROUTE CHECK
+# The fill stage fails unless the ECO's route ends with no violation.
+if {![file exists $drc_report]} {
+  utl::error FLW 946 "Route ECO: the router wrote no violation report."
+}
+set stream [open $drc_report]
+set violations [regexp -all -line {violation type} [read $stream]]
+close $stream
+if {$violations > 0} {
+  utl::error FLW 945 "Route ECO: $violations routing violations remain (6_1_route_eco_drc.rpt)."
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 eco_extract $::env(RESULTS_DIR)/6_1_fill.odb
-puts "Route ECO end: $inserted delay cells on [llength [lsort -unique $touched]] nets,\
+puts "Route ECO end: $inserted delay cells, [llength $touched] nets routed again,\
   setup [eco_worst max slow] ps at slow, hold [eco_worst min fast] ps at fast"

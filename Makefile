@@ -131,6 +131,7 @@ hold-classes:
 
 # The final report's static IR analysis again on 6_final.odb, with each rail's
 # node voltages written out and the worst node and the cells around it named.
+# It fails where a rail drops more than 2.5%.
 IR_NODES_DIR = $(CHECKS_DIR)/ir_nodes
 ir-nodes:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ir_nodes.tcl IR_NODES_DIR=$(IR_NODES_DIR) \
@@ -142,11 +143,13 @@ paths:
 
 # RELEASE NETLIST
 # After a change to shared RTL, flow or checks, each macro's netlist must stay
-# equal to that of its last release, v1.1 for both. The release is synthesised
-# from its tag in a folder of its own and the two netlists are compared without
-# their source attributes.
-RELEASE_TAG = v1.1
-RELEASE_DIR = $(CURDIR)/build/release/$(RELEASE_TAG)/$(DESIGN)
+# equal to that of its last release, 1.1 for both. The release is synthesised
+# from its commit in a folder of its own and the two netlists are compared
+# without their source attributes. The commit is named by its hash, since a
+# clone of the repository need not carry the release tags.
+RELEASE_NAME = v1.1
+RELEASE_COMMIT = 3e6750d939ccf2201b8396e7345338cd43519e98
+RELEASE_DIR = $(CURDIR)/build/release/$(RELEASE_NAME)/$(DESIGN)
 RELEASE_NETLIST = $(RELEASE_DIR)/$(BUILD_DIR)/flow/results/asap7/$(DESIGN)/base/1_2_yosys.v
 
 .PHONY: release-match
@@ -154,7 +157,7 @@ RELEASE_NETLIST = $(RELEASE_DIR)/$(BUILD_DIR)/flow/results/asap7/$(DESIGN)/base/
 release-match: synth
 	rm -rf $(RELEASE_DIR)
 	mkdir -p $(RELEASE_DIR)
-	git archive $(RELEASE_TAG) | tar -x -C $(RELEASE_DIR)
+	git archive $(RELEASE_COMMIT) | tar -x -C $(RELEASE_DIR)
 	$(MAKE) -C $(RELEASE_DIR) DESIGN=$(DESIGN) synth
 	python3 checks/netlist_match.py $(RELEASE_NETLIST) $(RESULTS)/1_2_yosys.v
 
@@ -224,6 +227,8 @@ signoff: views
 	$(MAKE) scan-sim SCAN_ODB=6_final.odb || status=1; \
 	$(MAKE) four-state || status=1; \
 	$(MAKE) check-views || status=1; \
+	$(MAKE) ir-nodes || status=1; \
+	$(MAKE) hold-classes CHECK_ODB=6_final.odb || status=1; \
 	exit $$status
 
 # CI

@@ -1,7 +1,9 @@
 # Static IR analysis of a routed database, as the final report runs it (the
 # flow's slow corner, vectorless activity, every M9 strap a source), with each
 # rail's node voltages written out and the worst node located. Run by
-# `make ir-nodes` on 6_final.odb; it changes no database.
+# `make ir-nodes` on 6_final.odb; it changes no database. It fails where a
+# rail drops more than 2.5%, which leaves a parent 0.5% of the 3% on the
+# macro's worst node.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -15,6 +17,8 @@ file mkdir $out
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+set drop_limit 0.025
+set over {}
 foreach {net volts} {VDD 0.63 VSS 0.0} {
   set_pdnsim_net_voltage -net $net -voltage $volts
   analyze_power_grid -net $net -voltage_file $out/$net.csv
@@ -42,6 +46,9 @@ foreach {net volts} {VDD 0.63 VSS 0.0} {
     error "no node voltages in $out/$net.csv"
   }
   lassign $worst x y layer name
+  if {$worst_drop > $drop_limit * 0.63} {
+    lappend over $net
+  }
   puts [format "%s worst of %d terminals: %.2f mV (%.2f%% of 0.63 V) at %s on %s, x %.3f, y %.3f um" \
     $net $count [expr {$worst_drop * 1000}] [expr {$worst_drop / 0.63 * 100}] $name $layer $x $y]
   # Standard cells within 3 um of the node, fillers and taps aside, with their
@@ -86,3 +93,8 @@ foreach {net volts} {VDD 0.63 VSS 0.0} {
       [[[$block findInst $name] getMaster] getName]]
   }
 }
+
+if {[llength $over]} {
+  utl::error FLW 960 "Static drop over [expr {100 * $drop_limit}]% of 0.63 V on [join $over { and }]."
+}
+puts "IR nodes: every rail within [expr {100 * $drop_limit}]% of 0.63 V"

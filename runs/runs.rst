@@ -51,6 +51,7 @@ r38    GDS, sign-off  63,492        +22.7     0           +2.8      0          0
 r39    GDS, sign-off  63,492        +22.7     0           +2.8      0          0      12,212  r39_release_three_lane.rst
 r40    GDS, sign-off  72,416        +28.7     0           +0.8      0          0      14,419  r40_release_four_lane.rst
 r41    analysis       --            --        --          --        --         --     --      r41_ir_nodes.rst
+r42    analysis       --            --        --          --        --         --     --      r42_grid_trial.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -163,7 +164,8 @@ r39 and r40 are the clean ``make signoff`` and ``make spmv4-signoff`` of
 3e6750d, tag ``v1.1``, each followed by ``signoff run --release`` on its
 build; the record check finds them equal to r38 and r37 in every recorded
 figure, and their areas are the sign-off command's. r41 runs the final report's IR analysis again on the
-routed databases of r39 and r40 to place each rail's worst node.
+routed databases of r39 and r40 to place each rail's worst node, and r42
+builds their grid again with M5 straps every 2.7 um for the same analysis.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

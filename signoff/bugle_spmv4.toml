@@ -28,6 +28,17 @@ sdc = ["constraints/func.sdc", "constraints/bugle_spmv.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc", "constraints/bugle_spmv.sdc"]
 
+# PARENT HOLD MARGIN
+# Flat timing of a parent has read hold inside a block 4 to 6 ps worse than the
+# block alone, so hold at FF keeps 6 ps in each mode.
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006
+
 # SCAN PORT BUDGETS
 # 40% of the clock period in and out: 4 ns at the 10 ns shift clock.
 [[timing.port]]

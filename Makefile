@@ -79,6 +79,21 @@ finish: route
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_vt.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) finish
 
+# ROUTE ECO TRIAL
+# The fill stage's route ECO again on the routed database, in a flow variant of
+# its own, with every endpoint under ECO_TRIAL_MISS ps of the flow's hold taken
+# as a miss, so that it places cells where the build had none to place.
+ECO_TRIAL_MISS ?= 3
+ECO_TRIAL_RESULTS = $(WORK_HOME)/results/asap7/$(DESIGN)/eco_trial
+
+.PHONY: eco-trial
+eco-trial:
+	mkdir -p $(ECO_TRIAL_RESULTS)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_TRIAL_RESULTS)/
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(DESIGN_CONFIG_FILE) WORK_HOME=$(WORK_HOME) \
+		FLOW_VARIANT=eco_trial NUM_CORES=$(ROUTE_CORES) DONT_USE_CELLS='$(DONT_USE)' \
+		BUGLE_ECO_MISS=$(ECO_TRIAL_MISS) do-6_1_fill
+
 # HAND-OFF VIEWS
 # Each corner's timing view is written in a session of its own, since with both
 # corners loaded the fast view takes slow clock-to-output delays.

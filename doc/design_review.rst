@@ -15,7 +15,9 @@ derivative, and V1 to V3 from a fifth review, of the specification's
 four-lane sections only, by a reviewer who had no part in them and worked each
 case from the requirements, the specification and the reference model. W1
 to W7 come from the findings of the four-lane first pass, worked on the RTL,
-the specification, the scripts and run records r25 to r30 only. The
+the specification, the scripts and run records r25 to r30 only. E1 to E5
+come from a review of the plan for release 1.2 (hand-off for integration),
+by a reviewer who had only the requirements and the plan. The
 column "covered by" names a
 testbench run (``+test=NAME``) or a flow run; the status of each run is in the
 README.
@@ -488,3 +490,53 @@ README.
      - Open, as U3. At four lanes the tree has 197.8 um2 in the band and the
        accumulator none.
      - r29 and r30 (placed databases), in U3.
+   * - E1
+     - major
+     - Input capture registers clocked 40 ps before the mean, to take the
+       hold buffers off ``mat_tdata`` and ``xld_tdata``. The hold check moves
+       to each capture register's fan-out: 512 paths into the skid buffer and
+       window registers and 64 into the load unit's write register, each
+       through at most a mux. The window registers end the pointer loop, so
+       hold buffers there take setup from the loop.
+     - No early branch. The input hold buffers stay as the cost of the
+       interfaces' 0 ps minimum input delay (integration notes, Timing at
+       the boundary).
+     - Hold buffers by class in r47 and r48 against release 1.1 (r39, r40).
+   * - E2
+     - major
+     - Hold repaired to +5 ps inside the macro against the 4 to 6 ps that a
+       parent's flat timing has taken. A path at +5.0 ps reads -1.0 ps in the
+       parent, which cannot repair inside the macro.
+     - The flow repairs against 6 ps more hold uncertainty at every stage
+       (``BUGLE_PARENT_HOLD``), and sign-off holds 6 ps at FF in each mode
+       as a goal. The views check's flat parent reports hold inside the
+       macro at FF and fails below 0.
+     - Sign-off hold at FF in both modes and the views check's internal hold
+       in r47 and r48; r43 compares parent and macro alone on release 1.1.
+   * - E3
+     - major
+     - A grid sized to read 3% under the flow's own analysis. A parent grid
+       that drops 3 mV from its bumps to the macro's M9 pins puts the
+       three-lane channel cells at 21.9 mV, 3.5%.
+     - Core M5 straps every 2.7 um, so that the flow's vectorless analysis
+       at SS reads at most 2.5% per rail (``make ir-nodes`` fails above it).
+       The integration notes give each rail's drop under both analyses.
+     - r42 on the release 1.1 layouts; the flow's IR report, ``make
+       ir-nodes`` and the sign-off ``ir`` check in r47 and r48.
+   * - E4
+     - minor
+     - ``res_tready`` and ``scan_in`` on the early branch of E1. ``res_tready``
+       fans out to the 66 result output registers, and ``scan_in`` to
+       functional flops, so moving them takes the advance away from the
+       parent's ``res_`` hold and from setup into each chain's first flops.
+     - Answered by E1: no register moves.
+     - None beyond E1.
+   * - E5
+     - minor
+     - A view written in ``func``, where ``scan_out[k]`` is gated by
+       ``scan_en``, has no arc at ``scan_out[k]``. A parent's ``shift``
+       analysis at FF leaves the flop after it unconstrained.
+     - Views of each mode, ``func`` and ``shift``, and the views check run in
+       both.
+     - The views check in ``func`` and ``shift`` at SS and FF in r47 and
+       r48.

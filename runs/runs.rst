@@ -52,6 +52,7 @@ r39    GDS, sign-off  63,492        +22.7     0           +2.8      0          0
 r40    GDS, sign-off  72,416        +28.7     0           +0.8      0          0      14,419  r40_release_four_lane.rst
 r41    analysis       --            --        --          --        --         --     --      r41_ir_nodes.rst
 r42    analysis       --            --        --          --        --         --     --      r42_grid_trial.rst
+r43    analysis       --            --        --          --        --         --     --      r43_views_check_release_1_1.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -166,6 +167,7 @@ build; the record check finds them equal to r38 and r37 in every recorded
 figure, and their areas are the sign-off command's. r41 runs the final report's IR analysis again on the
 routed databases of r39 and r40 to place each rail's worst node, and r42
 builds their grid again with M5 straps every 2.7 um for the same analysis.
+r43 runs the views check against flat timing on the release 1.1 builds.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

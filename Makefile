@@ -95,25 +95,66 @@ eco-trial:
 		BUGLE_ECO_MISS=$(ECO_TRIAL_MISS) do-6_1_fill
 
 # HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own, since with both
-# corners loaded the fast view takes slow clock-to-output delays.
+# Each mode and corner is timed in a session of its own, since with both
+# corners loaded the fast view takes slow clock-to-output delays. The four
+# sessions run side by side, and the func session at the slow corner also
+# writes the LEF abstract.
 HANDOFF = $(CURDIR)/$(BUILD_DIR)/handoff
+VIEW_MODES = func shift
+VIEW_CORNERS = slow fast
+VIEW_FILES = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(RESULTS)/$(DESIGN)_$(mode)_$(corner).lib \
+	$(RESULTS)/$(DESIGN)_$(mode)_$(corner)_early.lib $(RESULTS)/$(DESIGN)_$(mode)_$(corner).sdc))
 
 views: finish
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=slow RUN_LOG_NAME_STEM=6_9_views_slow
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl CORNERS=fast RUN_LOG_NAME_STEM=6_9_views_fast
+	status=0; pids=; \
+	for mode in $(VIEW_MODES); do \
+		for corner in $(VIEW_CORNERS); do \
+			$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEWS_MODE=$$mode CORNERS=$$corner NUM_CORES=2 \
+				RUN_LOG_NAME_STEM=6_9_views_$${mode}_$$corner > /dev/null & \
+			pids="$$pids $$!"; \
+		done; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	test $$status = 0
 	mkdir -p $(HANDOFF)
-	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef \
-		$(RESULTS)/$(DESIGN)_slow.sdc $(RESULTS)/$(DESIGN)_fast.sdc \
-		$(RESULTS)/$(DESIGN).lef $(RESULTS)/$(DESIGN)_slow.lib $(RESULTS)/$(DESIGN)_fast.lib $(HANDOFF)/
+	cp $(RESULTS)/6_final.gds $(RESULTS)/6_final.v $(RESULTS)/6_final.spef $(RESULTS)/$(DESIGN).lef \
+		$(VIEW_FILES) $(HANDOFF)/
 
-# The hand-off views read back as a parent would, at each corner.
+# The views against flat timing of the routed macro in a parent, pin by pin,
+# in both modes and corners, and hold inside the macro in a parent at FF.
+VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
+VIEWS_ENV = VIEWS_DIR=$(HANDOFF) VIEWS_WORK=$(RESULTS) VIEWS_DESIGN=$(DESIGN) VIEWS_OUT=$(VIEWS_CHECK_DIR) \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
+VIEWS_STA = sta -no_init -no_splash -exit -threads 2
+
 check-views:
-	for corner in slow fast; do \
-		VIEWS_DIR=$(HANDOFF) VIEWS_CORNER=$$corner VIEWS_WORK=$(RESULTS) VIEWS_DESIGN=$(DESIGN) \
-		VIEWS_FLAT=$(RESULTS)/$(DESIGN)_$${corner}_boundary.txt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-		openroad -exit -no_init -threads 4 $(CURDIR)/checks/views_check.tcl || exit 1; \
-	done
+	mkdir -p $(VIEWS_CHECK_DIR)
+	status=0; \
+	for mode in $(VIEW_MODES); do \
+		for corner in $(VIEW_CORNERS); do \
+			env $(VIEWS_ENV) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+				openroad -exit -no_init -threads 2 $(CURDIR)/checks/views_check.tcl || status=1; \
+		done; \
+		for side in flat view; do \
+			for corner in $(VIEW_CORNERS); do \
+				env $(VIEWS_ENV) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_SIDE=$$side \
+					$(VIEWS_STA) $(CURDIR)/checks/views_parent.tcl \
+					> $(VIEWS_CHECK_DIR)/$(DESIGN)_$${mode}_$${corner}_$$side.log 2>&1 & \
+			done; \
+			wait; \
+		done; \
+		for side in alone buffered; do \
+			env $(VIEWS_ENV) VIEWS_MODE=$$mode VIEWS_CORNER=fast VIEWS_SIDE=$$side \
+				$(VIEWS_STA) $(CURDIR)/checks/views_parent.tcl \
+				> $(VIEWS_CHECK_DIR)/$(DESIGN)_$${mode}_fast_$$side.log 2>&1 & \
+		done; \
+		wait; \
+		for corner in $(VIEW_CORNERS); do \
+			env $(VIEWS_ENV) VIEWS_MODE=$$mode VIEWS_CORNER=$$corner \
+				tclsh $(CURDIR)/checks/views_compare.tcl || status=1; \
+		done; \
+	done; \
+	exit $$status
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_place.odb --out $(BUILD_DIR)/flow/early

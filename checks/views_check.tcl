@@ -1,10 +1,13 @@
+source [file join [file dirname [file normalize [info script]]] views_liberty.tcl]
 set views $::env(VIEWS_DIR)
+set mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 set kit $::env(PLATFORM_DIR)
-set project [file dirname [file dirname [file normalize [info script]]]]
 set design [expr {[info exists ::env(VIEWS_DESIGN)] ? $::env(VIEWS_DESIGN) : "bugle_spmv"}]
+set run_name ${design}_${mode}_$corner
 set lef $views/$design.lef
-set lib $views/${design}_$corner.lib
+set late [expr {[info exists ::env(VIEWS_LATE)] ? $::env(VIEWS_LATE) : "$views/$run_name.lib"}]
+set early [expr {[info exists ::env(VIEWS_EARLY)] ? $::env(VIEWS_EARLY) : "$views/${run_name}_early.lib"}]
 set failures {}
 
 proc fail {message} {
@@ -13,17 +16,10 @@ proc fail {message} {
 }
 
 # KIT AND BLOCK VIEWS
-set kit_corner [dict get {slow SS fast FF} $corner]
 read_lef $kit/lef/asap7_tech_1x_201209.lef
 read_lef $kit/lef/asap7sc7p5t_28_L_1x_220121a.lef
 read_lef $kit/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 read_lef $lef
-foreach vt {LVT SLVT} {
-  foreach kit_lib [glob $kit/lib/NLDM/asap7sc7p5t_*_${vt}_${kit_corner}_nldm_*] {
-    read_liberty $kit_lib
-  }
-}
-read_liberty $lib
 
 # ABSTRACT
 # The abstract must match the die of the layout that the views came from.
@@ -171,173 +167,180 @@ if {[dict exists $obstructions M9]} {
   }
 }
 
-# LIBERTY ARCS
-# Scan_en is held low in func, so scan_out and the tied res_tlast have no arc.
-set stream [open $lib]
-set text [read $stream]
-close $stream
-regexp {clk ([0-9.]+) ps, ring_clk ([0-9.]+) ps} $text -> clock_offset ring_offset
-if {![info exists clock_offset]} {
-  fail "$lib gives no mean clock arrival"
-  set clock_offset 0
-  set ring_offset 0
-}
-if {![string match "*typical-only*" $text]} {
-  fail "$lib does not mark the SRAM figures as estimates"
-}
-if {![regexp {area : ([0-9.]+)} $text -> area] || abs($area - $die_width * $die_height) > 0.01} {
-  fail "cell area is not the die area"
-}
-foreach name {VDD VSS} {
-  if {![regexp "pg_pin\\(\"$name\"\\)" $text]} {
-    fail "no pg_pin $name"
+# LIBERTY VIEWS
+# The late and the early view must hold the same cell, pins, capacitances,
+# constraint arcs and clock tree arcs, and differ only in the clock-to-output
+# arcs. Their timing against flat timing is the comparison's business.
+set views_read {}
+foreach {kind file} [list late $late early $early] {
+  if {![file exists $file]} {
+    fail "no $kind view $file"
+    continue
   }
-}
-set arcs {}
-set capacitance {}
-set pin ""
-set related ""
-set type ""
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} continue
-  if {[regexp {^\s*capacitance : ([0-9.]+)} $line -> value] && $pin ne ""} {
-    dict set capacitance $pin $value
+  if {[catch {read_view $file} view]} {
+    fail "$file can't be read: $view"
+    continue
   }
-  if {[regexp {related_pin : "([^"]+)"} $line -> related]} continue
-  if {[regexp {timing_type : (\w+)} $line -> type]} {
-    dict lappend arcs $pin "$type $related"
-    set related ""
+  dict set views_read $kind $view
+  set text [dict get $view text]
+  if {[dict get $view cell] ne $design} {
+    fail "$file holds the cell [dict get $view cell], not $design"
   }
-  if {[regexp {^\s*cell_rise\(scalar\)} $line] && [string match *_clock_tree_path $type]} {
-    set tree_pending "$pin $type"
-  }
-  if {[info exists tree_pending] && [regexp {values\("([-0-9.]+)"\)} $line -> value]} {
-    dict set tree_delays $tree_pending $value
-    unset tree_pending
-  }
-}
-foreach clock {clk ring_clk} {
-  if {![dict exists $capacitance $clock] || [dict get $capacitance $clock] <= 0} {
-    fail "clock pin $clock has no capacitance"
-  }
-}
-dict for {name direction} $ports {
-  if {$name in {clk ring_clk scan_en}} continue
-  set clock [expr {[string match ring_* $name] || $name eq "scan_in\[7\]" || $name eq "scan_out\[7\]" ? "ring_clk" : "clk"}]
-  set found [expr {[dict exists $arcs $name] ? [dict get $arcs $name] : {}}]
-  if {$direction eq "input"} {
-    set wanted [expr {$name in {rst_n ring_rst_n} ? [list "setup_rising $clock"] : [list "setup_rising $clock" "hold_rising $clock"]}]
-  } elseif {[string match scan_out* $name] || $name eq "res_tlast"} {
-    set wanted {}
-  } else {
-    set wanted [list "rising_edge $clock"]
-  }
-  foreach arc $wanted {
-    if {$arc ni $found} {
-      fail "$name has no $arc arc"
+  foreach clock {clk ring_clk} {
+    if {![dict exists $view means $clock]} {
+      fail "$file states no mean clock arrival for $clock"
     }
   }
-}
+  if {![string match "*typical-only*" $text]} {
+    fail "$file does not mark the SRAM figures as estimates"
+  }
+  set area [dict get $view area]
+  if {![string is double -strict $area] || abs($area - $die_width * $die_height) > 0.01} {
+    fail "$file: cell area $area is not the die area"
+  }
+  foreach supply {VDD VSS} {
+    if {$supply ni [dict get $view pg_pins]} {
+      fail "$file has no pg_pin $supply"
+    }
+    if {![regexp "voltage_map \\(\\s*$supply\\s*," $text]} {
+      fail "$file has no voltage_map for $supply"
+    }
+  }
+  set pins [dict get $view pins]
+  dict for {port direction} $ports {
+    if {![dict exists $pins $port]} {
+      fail "$file has no pin $port"
+    } elseif {[dict get $pins $port direction] ne $direction} {
+      fail "$file: $port is [dict get $pins $port direction], the abstract's is $direction"
+    }
+  }
+  dict for {pin entry} $pins {
+    if {![dict exists $ports $pin]} {
+      fail "$file has a pin $pin that the abstract lacks"
+    }
+  }
+  foreach clock {clk ring_clk} {
+    if {![dict exists $pins $clock]} continue
+    set entry [dict get $pins $clock]
+    if {[dict get $entry clock] ne "true"} {
+      fail "$file: $clock is not a clock pin"
+    }
+    set capacitance [dict get $entry capacitance]
+    if {![string is double -strict $capacitance] || $capacitance <= 0} {
+      fail "$file: clock pin $clock has no capacitance"
+    }
+    set types [lmap timing [dict get $entry timing] {dict get $timing type}]
+    foreach type {min_clock_tree_path max_clock_tree_path} {
+      if {$type ni $types} {
+        fail "$file: $clock has no $type arc"
+      }
+    }
+  }
 
-# PARENT
-set inputs {}
-set outputs {}
-set buses {}
-dict for {name direction} $ports {
-  if {[regexp {^(\w+)\[(\d+)\]$} $name -> base bit]} {
-    dict set buses $base [expr {max($bit, [expr {[dict exists $buses $base] ? [dict get $buses $base] : 0}])}]
-    dict set kinds $base $direction
-  } else {
-    dict set kinds $name $direction
+  # Scan_en is static in each mode, so no arc may start or end at it.
+  if {[dict exists $pins scan_en] && [llength [dict get $pins scan_en timing]]} {
+    fail "$file: scan_en has timing arcs"
+  }
+  dict for {pin entry} $pins {
+    foreach timing [dict get $entry timing] {
+      if {[dict get $timing related] eq "scan_en"} {
+        fail "$file: $pin has an arc related to scan_en"
+      }
+    }
+  }
+
+  # TABLE INDICES
+  set data_slews {5 20 50 100 200 300}
+  set clock_slews {10 40 80}
+  set loads {1 2.5 5 10 20 40 80}
+  set wanted [dict create \
+    constraint [list constrained_pin_transition $data_slews related_pin_transition $clock_slews] \
+    delay [list input_net_transition $clock_slews total_output_net_capacitance $loads]]
+  set off_grid {}
+  dict for {pin entry} $pins {
+    foreach timing [dict get $entry timing] {
+      set type [dict get $timing type]
+      if {[string match *_clock_tree_path $type]} continue
+      set kind [expr {$type eq "rising_edge" ? "delay" : "constraint"}]
+      dict for {table_name table} [dict get $timing tables] {
+        set variables [dict get $table variables]
+        set shape [list [lindex $variables 0] [dict get $table index_1] [lindex $variables 1] [dict get $table index_2]]
+        set grid [dict get $wanted $kind]
+        set match [expr {[lindex $shape 0] eq [lindex $grid 0] && [lindex $shape 2] eq [lindex $grid 2]}]
+        foreach index [list [lindex $shape 1] [lindex $shape 3]] values [list [lindex $grid 1] [lindex $grid 3]] {
+          if {[llength $index] != [llength $values]} {
+            set match 0
+            continue
+          }
+          foreach have $index want $values {
+            if {abs($have - $want) > 1e-6} {
+              set match 0
+            }
+          }
+        }
+        if {!$match} {
+          dict lappend off_grid $kind "$pin $type $table_name"
+        }
+      }
+    }
+  }
+  dict for {kind tables} $off_grid {
+    fail "$file: [llength $tables] $kind tables are off the contract's indices (first: [lindex $tables 0])"
   }
 }
-set declarations {}
-set connections {}
-dict for {name direction} $kinds {
-  set range [expr {[dict exists $buses $name] ? "\[[dict get $buses $name]:0\] " : ""}]
-  lappend declarations "  $direction $range$name;"
-  lappend connections "    .${name}(${name})"
-}
-set parent_file $::env(VIEWS_WORK)/parent_$corner.v
-set stream [open $parent_file w]
-puts $stream "module bugle_parent ([join [dict keys $kinds] {, }]);"
-puts $stream [join $declarations "\n"]
-puts $stream "  $design u_block (\n[join $connections ",\n"]\n  );"
-puts $stream "endmodule"
-close $stream
-read_verilog $parent_file
-link_design bugle_parent
 
-# PORT BUDGETS
-# The block's arcs already carry its derates, so they are taken off again.
-# With an ideal clock, OpenSTA takes the block's clock tree path out of every arc
-# and expects the pin's latency to stand for it. The budgets count from the mean
-# arrival over every register of its clock (the views' header), so each pin gets
-# its tree delay less that mean.
-set core_period 1000
-source $project/constraints/func.sdc
-source $project/constraints/bugle_spmv.sdc
-unset_timing_derate
-foreach {clock offset} [list clk $clock_offset ring_clk $ring_offset] {
-  foreach side {min max} {
-    set key "$clock ${side}_clock_tree_path"
-    if {![info exists tree_delays] || ![dict exists $tree_delays $key]} {
-      fail "$clock has no ${side}_clock_tree_path arc"
+# EARLY AGAINST LATE
+if {[dict size $views_read] == 2} {
+  set late_view [dict get $views_read late]
+  set early_view [dict get $views_read early]
+  if {[dict get $late_view means] ne [dict get $early_view means]} {
+    fail "the two views state different mean clock arrivals"
+  }
+  dict for {pin late_entry} [dict get $late_view pins] {
+    if {![dict exists $early_view pins $pin]} continue
+    set early_entry [dict get $early_view pins $pin]
+    if {[dict get $late_entry capacitance] != [dict get $early_entry capacitance]} {
+      fail "$pin has capacitance [dict get $late_entry capacitance] late and [dict get $early_entry capacitance] early"
+    }
+    set late_arcs {}
+    set early_arcs {}
+    foreach {timings target} [list [dict get $late_entry timing] late_arcs [dict get $early_entry timing] early_arcs] {
+      foreach timing $timings {
+        dict set $target "[dict get $timing type] [dict get $timing related]" [dict get $timing tables]
+      }
+    }
+    if {[lsort [dict keys $late_arcs]] ne [lsort [dict keys $early_arcs]]} {
+      fail "$pin has the arcs [lsort [dict keys $late_arcs]] late and [lsort [dict keys $early_arcs]] early"
       continue
     }
-    set_clock_latency -$side [expr {[dict get $tree_delays $key] - $offset}] [get_pins u_block/$clock]
-  }
-}
-
-# BOUNDARY TIMING
-set groups {
-  mat_in {mat_tdata[*] mat_tvalid mat_tlast} mat_out {mat_tready}
-  xld_in {xld_tdata[*] xld_tvalid xld_tlast} xld_out {xld_tready}
-  res_in {res_tready} res_out {res_tdata[*] res_tvalid res_tlast}
-  ring_in {ring_in ring_shift ring_capture ring_update} ring_out {ring_out}
-  reset_in {rst_n ring_rst_n}
-}
-set flat {}
-if {[info exists ::env(VIEWS_FLAT)]} {
-  set flat_file $::env(VIEWS_FLAT)
-  set stream [open $flat_file]
-  foreach line [split [string trim [read $stream]] "\n"] {
-    dict set flat "[lindex $line 0] [lindex $line 1]" [lindex $line 2]
-  }
-  close $stream
-}
-puts [format "%-9s %-5s %10s %10s %8s" group check liberty flat delta]
-foreach {group names} $groups {
-  set objects [get_ports $names]
-  foreach check {max min} {
-    if {[string match *_out $group]} {
-      set paths [find_timing_paths -to $objects -path_delay $check]
-    } else {
-      set paths [find_timing_paths -from $objects -path_delay $check]
-    }
-    set slacks [lmap path $paths {get_property $path slack}]
-    set slack [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
-    set reference [expr {[dict exists $flat "$group $check"] ? [dict get $flat "$group $check"] : "none"}]
-    set delta ""
-    if {$slack ne "none" && $reference ne "none"} {
-      set delta [format %.1f [expr {$slack - $reference}]]
-    }
-    puts [format "%-9s %-5s %10s %10s %8s" $group $check \
-      [expr {$slack eq "none" ? $slack : [format %.1f $slack]}] \
-      [expr {$reference eq "none" ? $reference : [format %.1f $reference]}] $delta]
-    if {$slack ne "none" && $slack < 0} {
-      fail "$group $check slack $slack ps through the Liberty view"
-    }
-    if {($slack eq "none") != ($reference eq "none") && $reference ne "none"} {
-      fail "$group $check is timed in the block but not through its Liberty view"
+    dict for {arc tables} $late_arcs {
+      set early_tables [dict get $early_arcs $arc]
+      if {[lindex $arc 0] ne "rising_edge"} {
+        if {$tables ne $early_tables} {
+          fail "$pin: the $arc arc differs between the views"
+        }
+        continue
+      }
+      foreach table_name {cell_rise cell_fall} {
+        if {![dict exists $tables $table_name] || ![dict exists $early_tables $table_name]} {
+          fail "$pin: the $arc arc has no $table_name table in both views"
+          continue
+        }
+        foreach late_row [dict get $tables $table_name values] early_row [dict get $early_tables $table_name values] {
+          foreach late_value $late_row early_value $early_row {
+            if {$early_value eq "" || $late_value eq "" || $early_value > $late_value} {
+              fail "$pin: the early $table_name of $arc is not within the late one"
+              break
+            }
+          }
+        }
+      }
     }
   }
 }
-report_checks -path_delay min -format end -group_path_count 3
-report_checks -path_delay max -format end -group_path_count 3
 
 if {[llength $failures]} {
-  puts "views_check $corner: FAIL, [llength $failures] problems"
+  puts "views_check $run_name abstract and views: FAIL, [llength $failures] problems"
   exit 1
 }
-puts "views_check $corner: PASS"
+puts "views_check $run_name abstract and views: PASS"

@@ -1,105 +1,434 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 
+set mode $::env(VIEWS_MODE)
 set corner $::env(CORNERS)
 set results $::env(RESULTS_DIR)
 set design $::env(DESIGN_NAME)
+set view ${design}_${mode}_$corner
 
 read_db $results/6_final.odb
 read_spef $results/6_final.spef
 
 # CONSTRAINTS
-# The views come from the sign-off functional constraints, not from 6_final.sdc,
+# The views come from the sign-off constraints of the mode, not from 6_final.sdc,
 # which carries the flow's own repair margins. The ports' driving cells are held
-# back while the timing view is written, because write_timing_model counts the
-# clock port's driver into every arc and so makes hold at the next level look
-# better than flat timing does. They are put back for the SDC that ships.
+# back, because the clock port's driver would count into every arc, and they
+# are written into the hand-off SDC alone.
 set ::clock_tree_built 1
 set port_drivers {}
 rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {
   lappend ::port_drivers $args
 }
-source $::env(PROJECT_DIR)/constraints/func.sdc
+source $::env(PROJECT_DIR)/constraints/$mode.sdc
 source $::env(PROJECT_DIR)/constraints/bugle_spmv.sdc
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
-write_sdc -no_timestamp $results/6_views_$corner.sdc
-
-set core_arrival [mean_clock_arrival clk]
-set ring_arrival [mean_clock_arrival ring_clk]
-
-# TIMING VIEW
-# The model holds the clock tree's own latency, so no source latency goes in.
-set_clock_latency -source 0 [all_clocks]
-set model_lib $results/${design}_${corner}_model.lib
-write_timing_model -scene $corner -library_name $design $model_lib
-unset_clock_latency -source [all_clocks]
-
-# LIBERTY EDITS
-# write_timing_model gives the instance area without its terminator, and VDD and
-# VSS as signal inputs. The area becomes the die's and the supplies pg_pins.
-set die [[ord::get_db_block] getDieArea]
-set die_width [expr {[$die dx] / 1000.0}]
-set die_height [expr {[$die dy] / 1000.0}]
-set die_area [format %.3f [expr {$die_width * $die_height}]]
-
-set stream [open $model_lib]
-set text [read $stream]
-close $stream
-
-regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> supply
-set note "SRAM arcs come from typical-only views, so the figures through them are estimates."
-regsub {comment\s*:\s*"";} $text "comment : \"$note\";" text
-regsub {area : [0-9.]+ *\n} $text "area : $die_area ;\n" text
-regsub {(nom_voltage\s*:\s*[0-9.]+;)} $text "\\1\n  voltage_map (VDD, $supply);\n  voltage_map (VSS, 0.0);" text
-foreach {name type} {VDD primary_power VSS primary_ground} {
-  set pattern [format {pin\("%s"\) \{[^\}]*\}} $name]
-  regsub $pattern $text \
-    "pg_pin(\"$name\") \{\n      voltage_name : $name;\n      pg_type : $type;\n    \}" text
-}
-
-set header "/* Written by flow/views.tcl from 6_final.odb and 6_final.spef at the $corner corner. */\n"
-append header "/* $note */\n"
-append header [format "/* Mean clock arrival over every register of each clock: clk %.1f ps, ring_clk %.1f ps. */\n" \
-  $core_arrival $ring_arrival]
-set stream [open $results/${design}_$corner.lib w]
-puts -nonewline $stream "$header$text"
-close $stream
-file delete $model_lib
 
 # HAND-OFF SDC
+write_sdc -no_timestamp $results/$view.sdc
+set stream [open $results/$view.sdc a]
 foreach driver $port_drivers {
-  set_driving_cell {*}$driver
-}
-write_sdc -no_timestamp $results/${design}_$corner.sdc
-
-# BOUNDARY TIMING
-# Worst slack of each port group in this flat session, for the read-back check.
-set groups {
-  mat_in {mat_tdata[*] mat_tvalid mat_tlast} mat_out {mat_tready}
-  xld_in {xld_tdata[*] xld_tvalid xld_tlast} xld_out {xld_tready}
-  res_in {res_tready} res_out {res_tdata[*] res_tvalid res_tlast}
-  ring_in {ring_in ring_shift ring_capture ring_update} ring_out {ring_out}
-  reset_in {rst_n ring_rst_n}
-}
-set stream [open $results/${design}_${corner}_boundary.txt w]
-foreach {group ports} $groups {
-  set objects [get_ports $ports]
-  foreach check {max min} {
-    if {[string match *_out $group]} {
-      set paths [find_timing_paths -to $objects -path_delay $check]
-    } else {
-      set paths [find_timing_paths -from $objects -path_delay $check]
-    }
-    set slacks [lmap path $paths {get_property $path slack}]
-    set slack [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : "none"}]
-    puts $stream "$group $check $slack"
-  }
+  set names [lmap port [lindex $driver end] {get_full_name $port}]
+  puts $stream "set_driving_cell [lrange $driver 0 end-1] \[get_ports {$names}\]"
 }
 close $stream
 
+# MEASUREMENT FRAME
+# Every figure is taken against the clock at the macro's own clock pin: no
+# uncertainty, zero input delays without a reference pin, sign-off derates.
+# The port budgets had reference pins, which the sign-off helper lets us
+# replace only with a delay on the same clock.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set name [get_full_name $source]
+    lappend clock_ports [get_ports $name]
+    dict set port_clocks $name [get_full_name $clock]
+  }
+}
+set data_inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_clock_uncertainty 0 [all_clocks]
+
+proc port_pin {port} {
+  return [sta::get_port_pin_error port $port]
+}
+
+set input_clocks {}
+foreach port $data_inputs {
+  set clocks [lmap clock [get_property [port_pin $port] clock_domains] {get_full_name $clock}]
+  if {[llength $clocks] > 1} {
+    error "[get_full_name $port] has input delays on [join $clocks {, }]"
+  }
+  if {[llength $clocks]} {
+    set_input_delay 0 -clock [lindex $clocks 0] $port
+    dict set input_clocks [get_full_name $port] [lindex $clocks 0]
+  }
+}
+
+if {[llength [find_timing_paths -from $data_inputs -to $outputs -unconstrained]]} {
+  error "a combinational path from an input to an output has no arc in the views"
+}
+
+# RESETS
+# The reset pins are bound by set_max_delay -ignore_clock_latency, which no
+# Liberty arc can carry. Their bound is taken off, and they are timed as
+# recovery against their own clock, as the views check compares them.
+set bounded {}
+foreach path [find_timing_paths -from $data_inputs -group_path_count 1000 \
+                -endpoint_path_count 10 -unique_paths_to_endpoint] {
+  if {![$path is_path_delay]} continue
+  dict set bounded [get_full_name [get_property $path startpoint]] 1
+}
+if {[llength [dict keys $bounded]]} {
+  unset_path_exceptions -from [get_ports [dict keys $bounded]]
+}
+
+# SCAN ENABLE IN SHIFT
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, so
+# with scan_en held at its port the registers behind clock gates have no clock
+# in shift. scan_en is held at every other load instead, and the clock gates'
+# test pins stay free.
+if {$mode eq "shift"} {
+  set scan_enables {}
+  set nets [list [get_nets scan_en]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {[string match BUF* $master]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } elseif {![string match ICG* $master]} {
+        lappend scan_enables $pin
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  set_case_analysis 1 $scan_enables
+
+  # scan_en itself stays static, so it gets no arc
+  set names {}
+  foreach port $data_inputs {
+    if {[get_full_name $port] ne "scan_en"} {
+      lappend names [get_full_name $port]
+    }
+  }
+  set data_inputs [get_ports $names]
+  dict unset input_clocks scan_en
+}
+
+# OUTPUT PARASITICS
+# A net's reduced parasitics keep the port load that they were first computed
+# with, and a later set_load on that port is taken as a lumped load without the
+# wire. The output nets' parasitics are therefore read again after every change
+# of load, from a file that holds those nets alone.
+set stream [open $results/6_final.spef]
+set spef [read $stream]
+close $stream
+set map_start [string first "\n*NAME_MAP" $spef]
+set ports_start [string first "\n*PORTS" $spef]
+set nets_start [string first "\n*D_NET" $spef]
+set names {}
+set indices {}
+foreach line [split [string range $spef $map_start+11 $ports_start] \n] {
+  set space [string first " " $line]
+  if {$space < 0} continue
+  set index [string range $line 0 $space-1]
+  dict set names $index $line
+  dict set indices [string range $line $space+1 end] $index
+}
+
+set block [ord::get_db_block]
+set blocks {}
+set used {}
+foreach port $outputs {
+  set net [[[$block findBTerm [get_full_name $port]] getNet] getName]
+  set index [dict get $indices $net]
+  set start [string first "\n*D_NET $index " $spef $nets_start]
+  set end [string first "\n*END" $spef $start]
+  set text [string range $spef $start+1 $end+4]
+  lappend blocks $text
+  foreach reference [regexp -all -inline {\*\d+} $text] {
+    if {[dict exists $names $reference]} {
+      dict set used $reference [dict get $names $reference]
+    }
+  }
+}
+
+set output_spef $results/${view}_outputs.spef
+set stream [open $output_spef w]
+puts $stream [string range $spef 0 $map_start]
+puts $stream "*NAME_MAP\n[join [dict values $used] \n]"
+puts $stream [string range $spef $ports_start+1 $nets_start]
+puts $stream [join $blocks \n\n]
+close $stream
+unset spef names indices
+
+# TABLE POINTS
+# Each table is also measured midway between its points along every axis. The
+# Liberty writer widens the guard of an interval by whatever the straight line
+# between its ends would lose there.
+set data_slews {5 20 50 100 200 300}
+set clock_slews {10 40 80}
+set loads {1 2.5 5 10 20 40 80}
+
+proc midpoints {values} {
+  return [lmap low [lrange $values 0 end-1] high [lrange $values 1 end] {expr {($low + $high) / 2.0}}]
+}
+
+proc table_slot {value points} {
+  set index [lsearch -exact $points $value]
+  if {$index >= 0} {
+    return [list grid $index]
+  }
+  return [list between [lsearch -exact [midpoints $points] $value]]
+}
+
+proc finite {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+# CLOCK TREE
+# Mean arrival and insertion delay are taken at the middle clock slew.
+set reference_slew [lindex $clock_slews 1]
+set_input_transition $reference_slew $clock_ports
+foreach clock [all_clocks] {
+  set name [get_full_name $clock]
+  dict set means $name [mean_clock_arrival $name]
+}
+
+set macros [::clock_arrival::macros]
+set tree {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[[[$pin instance] cell] name] in $macros} continue
+  set vertex [lindex [$pin vertices] 0]
+  foreach edge {rise fall} {
+    foreach side {min max} {
+      dict for {key time} [::clock_arrival::edges $vertex $edge $side] {
+        lassign $key clock - source
+        set time [sta::time_sta_ui $time]
+        if {[dict exists $tree $clock $side $source]} {
+          set time [tcl::mathfunc::$side $time [dict get $tree $clock $side $source]]
+        }
+        dict set tree $clock $side $source $time
+      }
+    }
+  }
+}
+
+# INPUT ARCS
+# Setup is the clock period less the worst setup slack from the pin, and hold
+# the worst hold slack negated.
+set input_figures {}
+foreach clock_slew [lsort -real [concat $clock_slews [midpoints $clock_slews]]] {
+  lassign [table_slot $clock_slew $clock_slews] clock_table column
+  set_input_transition $clock_slew $clock_ports
+  foreach data_slew [lsort -real [concat $data_slews [midpoints $data_slews]]] {
+    lassign [table_slot $data_slew $data_slews] data_table row
+    if {$clock_table eq "between" && $data_table eq "between"} continue
+    set table $data_table-$clock_table
+    set_input_transition $data_slew $data_inputs
+    dict for {name clock} $input_clocks {
+      set port [get_ports $name]
+      foreach rf {rise fall} {
+        set slack [get_property $port slack_max_$rf]
+        if {[finite $slack]} {
+          set figure [expr {[get_property [get_clocks $clock] period] - $slack}]
+          dict set input_figures $name setup $rf $table $row $column $figure
+        }
+        set slack [get_property $port slack_min_$rf]
+        if {[finite $slack]} {
+          dict set input_figures $name hold $rf $table $row $column [expr {-$slack}]
+        }
+      }
+    }
+  }
+}
+
+# OUTPUT ARCS
+# An output has an arc where flat timing checks it. The load moves only the
+# output stage, so the figures are taken along the clock slew axis at the
+# reference load and along the load axis at the reference clock slew, and the
+# Liberty writer adds the two offsets (against the full grid this is exact to
+# under 0.001 ps). Each load is followed by the output nets' parasitics, read
+# again (see OUTPUT PARASITICS). Data slew plays no part, because no path joins
+# an input to an output.
+proc output_arrivals {port rf side} {
+  set found {}
+  set paths [[lindex [[port_pin $port] vertices] 0] path_iterator $rf $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp {^\d+ \S+ [v^](?:min|max) (\S+) ([v^]) } [$path tag] -> clock edge]} continue
+    if {$edge ne "^"} {
+      error "[get_full_name $port] is launched by a falling edge of $clock"
+    }
+    set time [sta::time_sta_ui [$path arrival]]
+    if {[dict exists $found $clock]} {
+      set time [tcl::mathfunc::$side $time [dict get $found $clock]]
+    }
+    dict set found $clock $time
+  }
+  $paths finish
+  return $found
+}
+
+set checked_outputs {}
+foreach port $outputs {
+  foreach rf {rise fall} {
+    foreach side {max min} {
+      if {[finite [get_property $port slack_${side}_$rf]]} {
+        lappend checked_outputs [list $port $rf $side]
+      }
+    }
+  }
+}
+
+proc record_outputs {axis slot index} {
+  foreach check $::checked_outputs {
+    lassign $check port rf side
+    set name [get_full_name $port]
+    dict for {clock time} [output_arrivals $port $rf $side] {
+      dict set ::output_figures $name $clock $side cell_$rf $axis $slot $index $time
+      dict set ::output_figures $name $clock $side ${rf}_transition $axis $slot $index \
+        [get_property $port slew_${side}_$rf]
+    }
+  }
+}
+
+set output_figures {}
+set reference_load [lindex $loads 2]
+set_load $reference_load $outputs
+read_spef $output_spef
+foreach clock_slew [lsort -real [concat $clock_slews [midpoints $clock_slews]]] {
+  set_input_transition $clock_slew $clock_ports
+  sta::find_timing
+  record_outputs clock {*}[table_slot $clock_slew $clock_slews]
+}
+
+set_input_transition $reference_slew $clock_ports
+foreach load [lsort -real [concat $loads [midpoints $loads]]] {
+  set_load $load $outputs
+  read_spef $output_spef
+  sta::find_timing
+  record_outputs load {*}[table_slot $load $loads]
+}
+
+# ARCS FILE
+proc json_table {cells rows columns} {
+  set lines {}
+  for {set row 0} {$row < $rows} {incr row} {
+    set values {}
+    for {set column 0} {$column < $columns} {incr column} {
+      lappend values [format %.4f [dict get $cells $row $column]]
+    }
+    lappend lines "\[[join $values {, }]\]"
+  }
+  return "\[[join $lines {, }]\]"
+}
+
+proc json_list {values} {
+  return "\[[join $values {, }]\]"
+}
+
+proc json_axis {cells count} {
+  set values {}
+  for {set index 0} {$index < $count} {incr index} {
+    lappend values [format %.4f [dict get $cells $index]]
+  }
+  return [json_list $values]
+}
+
+set die [$block getDieArea]
+set die_area [expr {[$die dx] / 1000.0 * [$die dy] / 1000.0}]
+set scene [sta::cmd_scene]
+set kit_library [lindex $::env([string toupper $corner]_LIB_FILES) 0]
+
+# OpenSTA adds an output pin's own capacitance to the load of its arcs, and
+# the measured tables already hold the output net, so outputs get none.
+set entries {}
+foreach port [concat $clock_ports $data_inputs $outputs] {
+  set name [get_full_name $port]
+  set direction [get_property $port direction]
+  set capacitance 0.0
+  if {$direction eq "input"} {
+    set net [get_nets [[[$block findBTerm $name] getNet] getName]]
+    set capacitance [sta::capacitance_sta_ui [$net capacitance $scene max]]
+  }
+  set entry "{\"name\": \"$name\", \"direction\": \"$direction\", \"capacitance\": $capacitance"
+  set arcs {}
+  if {[dict exists $port_clocks $name]} {
+    set clock [dict get $port_clocks $name]
+    append entry ", \"clock\": true, \"tree\": \["
+    append entry "{\"type\": \"min_clock_tree_path\", \"rise\": [dict get $tree $clock min rise],\
+      \"fall\": [dict get $tree $clock min fall]}, "
+    append entry "{\"type\": \"max_clock_tree_path\", \"rise\": [dict get $tree $clock max rise],\
+      \"fall\": [dict get $tree $clock max fall]}\]"
+  } elseif {[dict exists $input_figures $name]} {
+    set clock [dict get $input_clocks $name]
+    set setup_type [expr {[dict exists $bounded $name] ? "recovery_rising" : "setup_rising"}]
+    foreach {check type} [list setup $setup_type hold hold_rising] {
+      if {![dict exists $input_figures $name $check]} continue
+      set arc "{\"type\": \"$type\", \"related\": \"$clock\""
+      foreach rf {rise fall} {
+        if {[dict exists $input_figures $name $check $rf]} {
+          set cells [dict get $input_figures $name $check $rf]
+          append arc ", \"$rf\": [json_table [dict get $cells grid-grid] 6 3]"
+          append arc ", \"${rf}_between\": [json_table [dict get $cells between-grid] 5 3]"
+          append arc ", \"${rf}_clock_between\": [json_table [dict get $cells grid-between] 6 2]"
+        }
+      }
+      lappend arcs "$arc}"
+    }
+  } elseif {[dict exists $output_figures $name]} {
+    dict for {clock sides} [dict get $output_figures $name] {
+      if {[dict size $sides] != 2} {
+        error "$name has a clock-to-output path from $clock on one side only"
+      }
+      set arc "{\"type\": \"rising_edge\", \"related\": \"$clock\""
+      foreach {side label} {max late min early} {
+        set tables {}
+        dict for {quantity cells} [dict get $sides $side] {
+          lappend tables "\"$quantity\": {\"clock\": [json_axis [dict get $cells clock grid] 3],\
+            \"clock_between\": [json_axis [dict get $cells clock between] 2],\
+            \"load\": [json_axis [dict get $cells load grid] 7],\
+            \"load_between\": [json_axis [dict get $cells load between] 6]}"
+        }
+        append arc ", \"$label\": {[join $tables {, }]}"
+      }
+      lappend arcs "$arc}"
+    }
+  }
+  lappend entries "$entry, \"arcs\": [json_list $arcs]}"
+}
+
+set clocks {}
+dict for {name mean} $means {
+  lappend clocks "\"$name\": {\"mean\": $mean}"
+}
+
+set stream [open $results/${view}_arcs.json w]
+puts $stream "{\"design\": \"$design\", \"mode\": \"$mode\", \"corner\": \"$corner\","
+puts $stream " \"kit_library\": \"$kit_library\", \"area\": $die_area, \"reference_slew\": $reference_slew,\
+  \"reference_load\": $reference_load,"
+puts $stream " \"data_slews\": [json_list $data_slews], \"clock_slews\": [json_list $clock_slews],\
+  \"loads\": [json_list $loads],"
+puts $stream " \"clocks\": {[join $clocks {, }]},"
+puts $stream " \"ports\": \[\n  [join $entries ",\n  "]\n \]}"
+close $stream
+
+exec $::env(PYTHON_EXE) $::env(FLOW_DIR)/views_liberty.py $results/${view}_arcs.json \
+  $results/$view.lib $results/${view}_early.lib
+
 # ABSTRACT
+# The abstract does not depend on mode or corner, so one session writes it.
+if {$mode ne "func" || $corner ne "slow"} {
+  exit
+}
+
 # write_abstract_lef -bloat_occupied_layers covers every layer with one die-sized
 # rectangle, which buries the signal pins and the M9 supply pins and adds the Vt
 # layers. The obstructions are drawn again: M1 to M8 over the whole die, with a

@@ -110,14 +110,7 @@ if {$mode eq "shift"} {
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 $scan_enables
 
-  # scan_en itself stays static, so it gets no arc
-  set names {}
-  foreach port $data_inputs {
-    if {[get_full_name $port] ne "scan_en"} {
-      lappend names [get_full_name $port]
-    }
-  }
-  set data_inputs [get_ports $names]
+  # scan_en itself stays static, so its pin gets no arc
   dict unset input_clocks scan_en
 }
 

@@ -137,40 +137,146 @@ port        budget                       note
 ``scan_``   4 ns in and out              ``shift``, 40% of the 10 ns period
 ==========  ===========================  ==============================
 
+Hold at the boundary and inside
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The stream and load inputs have a minimum input delay of 0 ps, and their
+capture registers stand at the pins, so every ``mat_tdata`` and
+``xld_tdata`` bit needs hold buffers between the pin and its register
+(1,332 and 392 functional hold paths in r44). These buffers are the cost of
+the 0 ps minimum. Clocking the capture registers earlier than the mean
+would only move the hold check to their fan-out, the skid buffer and window
+registers that end the aligner's pointer loop, where hold buffers would take
+setup from the loop.
+
+Flat timing of a parent has been reported to read hold inside a block 4 to
+6 ps worse than the block alone, and a parent cannot repair inside the macro.
+The flow therefore repairs hold against 6 ps more uncertainty than sign-off
+at every stage (``BUGLE_PARENT_HOLD``), and sign-off holds each mode to at
+least 6 ps at FF. In our own flat parent (record r43, release 1.1's layouts)
+hold inside the macro, with a BUFx12 of the parent driving each clock pin,
+equalled the macro alone within 0.03 ps at every one of 1,049 endpoints: the
+parent's buffer moves launch and capture alike, and the common path is
+credited down to the last shared buffer. The difference appeared only where
+the parent's session lost part of the macro's parasitics. Without the
+macro's SPEF, or with OpenROAD's flat link, where ``read_spef -path`` stops
+with STA-0276, hold inside the macro moved by -56 to +6.8 ps (median
+-1.3 ps). A parent must therefore read the macro's SPEF in a hierarchical
+session and check that every net of the macro is annotated, its port nets
+included (see `Check against flat timing`_).
+
 Views
 -----
 
-``make views`` writes the views from the routed database into
-``build/handoff`` (``flow/views.tcl``, one session for each corner), and
-``make check-views`` reads them back as a parent would. Each session loads
-its own corner's libraries alone (in r20's logs the fast session read the
-twelve fast libraries and no slow one), so the fast view carries fast delays
-and cannot hide a hold miss at the top behind slow ones. The LEF and both
-Liberty views of r22 are committed in ``views/``, and the sign-off command's
-rebuilt check holds them to each new build.
+``make views`` writes the hand-off views from the routed database into
+``build/handoff``, and ``make check-views`` compares them with flat timing of
+the routed macro in a parent. Both run in ``make signoff``. The LEF and the
+Liberty views of the closing run are committed in ``views/``, and the
+sign-off command's rebuilt check holds them to each new build.
 
-- ``bugle_spmv.lef``: the abstract above, with pins, supply straps and
-  obstructions.
-- ``bugle_spmv_slow.lib`` and ``bugle_spmv_fast.lib``: timing at SS
-  (0.63 V, 100 C) and FF, with setup and hold at every data input,
-  clock-to-output at every output that switches in ``func``, the clock pins'
-  capacitance and tree path, the die area and the supply pins.
-- ``bugle_spmv_slow.sdc`` and ``bugle_spmv_fast.sdc``: the sign-off
-  functional constraints, standalone, for a plain STA session with the kit.
-- ``6_final.gds``, ``6_final.v`` and ``6_final.spef``: the layout, netlist and
-  parasitics.
+=================================  ===========================================
+file                               contents
+=================================  ===========================================
+``bugle_spmv.lef``                 the abstract above, with pins, supply
+                                   straps and obstructions
+``bugle_spmv_MODE_CORNER.lib``     late view of ``func`` or ``shift`` at
+                                   ``slow`` (SS, 0.63 V, 100 C) or ``fast``
+                                   (FF); read with ``read_liberty -max``
+``bugle_spmv_MODE_CORNER_early.lib``  early view of the same mode and corner;
+                                   read with ``read_liberty -min``
+``bugle_spmv_MODE_CORNER.sdc``     the sign-off constraints of that mode,
+                                   standalone, for a plain STA session
+``6_final.gds``, ``.v``, ``.spef``  layout, netlist and parasitics
+=================================  ===========================================
 
-The installed ``write_timing_model`` writes setup and hold as scalars at ideal
-input slew, clock-to-output as a table over output load only (1.44 to
-92.16 fF), and one late value for each arc. There are no tables over input
-slew or clock slew, and no early clock-to-output. Read back in a parent at r11,
-the Liberty was optimistic against flat timing of the block by 21 to 56 ps of
-setup and 12 to 35 ps of hold at the inputs and by 14 to 37 ps of hold at the
-outputs. Hold at the boundary must therefore be confirmed in flat timing of
-the top.
+The late and early views of a mode and corner hold the same cell, pins,
+setup, hold and recovery arcs and clock tree paths, and differ only in their
+clock-to-output arcs, which are the latest and the earliest arrival at the
+pin. A ``shift`` view has arcs at every scan port and wherever else flat
+timing in ``shift`` has a path.
 
-The views are written without driving cells on the inputs, because
-``write_timing_model`` would count the clock port's driver into every arc.
+How the views are made
+~~~~~~~~~~~~~~~~~~~~~~
+
+The installed ``write_timing_model`` writes setup and hold as scalars at an
+ideal input slew, ignores ``set_timing_derate``, gives one late
+clock-to-output and no early one, and was written in ``func`` alone. Its
+release 1.1 views were optimistic against flat timing at every pin, by up to
+139 ps (record r43). The views of release 1.2 are therefore taken from the
+macro's own flat timing by ``flow/views.tcl`` and written by
+``flow/views_liberty.py``, one session for each mode and corner, with only
+that corner's libraries loaded:
+
+- The session reads the routed database, its SPEF and the mode's sign-off
+  constraints with their derates (5% on cells and nets, 10% on the SRAMs),
+  and sets the port budgets to 0 without a reference pin and the uncertainty
+  to 0, so that every figure counts from the clock at the macro's clock pin.
+  The ports' driving cells are left out, since the clock port's driver would
+  count into every arc.
+- Setup (or recovery) is the period less the worst slack from the pin, and
+  hold the worst hold slack negated, per rise and fall of the data, over data
+  slews of 5 to 300 ps and clock slews of 10 to 80 ps at the clock pin.
+- Clock-to-output is the latest and the earliest arrival at the pin, over
+  clock slews of 10 to 80 ps and loads of 1 to 80 fF. The output nets'
+  parasitics are read again after each change of load, because OpenSTA keeps
+  a net's reduced parasitics from its first load.
+- Every figure is also taken midway between table points. Each table is
+  widened by what a straight line between its points loses there, and by a
+  guard of 1 ps, so that interpolation in a parent stays pessimistic.
+- The reset pins are bound by ``set_max_delay -ignore_clock_latency`` in
+  sign-off, which no Liberty arc can carry, so the views give them a recovery
+  arc against their own clock.
+- OpenSTA passes no clock edge through an ICG whose test enable is held at 1,
+  so in ``shift`` with ``scan_en`` held at its port, registers behind clock
+  gates have no clock (chain 5 starts behind one). The ``shift`` sessions and
+  the check hold ``scan_en`` at every load except the clock gates' test pins.
+  ``scan_en`` itself gets no arc: it is static in each mode, and the parent
+  must hold it steady while a mode lasts.
+- Output pins are written with no capacitance, since OpenSTA adds an
+  output's Liberty capacitance to the load that its own arcs see.
+
+Reading the views in a parent
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Load the late view with ``read_liberty -max`` and the early view with
+  ``read_liberty -min`` for each corner, and the views of the mode being
+  timed. OpenSTA warns that the library already exists (STA-1140), which is
+  expected.
+- The arcs carry the macro's own derates. Give the macro instance a derate
+  of 1.0 (``set_timing_derate -early 1.0`` and ``-late 1.0`` with
+  ``-cell_delay`` and ``-cell_check`` on the instance), or the parent's derate
+  is applied a second time.
+- With ideal clocks, set the latency at each clock pin to the view's clock
+  tree path less the mean arrival in its header (``-min`` from
+  ``min_clock_tree_path``, ``-max`` from ``max_clock_tree_path``), because
+  OpenSTA takes the tree path out of every arc. The parent's clocks then
+  count from the mean arrival over every register of the clock, as the port
+  budgets do. The mean is taken at 40 ps of clock slew and differs between
+  the modes, so take it from the view of the mode being timed. Set
+  ``set_clock_transition`` to the clock slew at the pin, because with ideal
+  clocks OpenSTA looks the arcs up at that slew and not at the pin's.
+- With propagated clocks, set no latency on the pin.
+- Time the reset pins against their own clock (recovery). A parent that
+  keeps sign-off's ``set_max_delay -ignore_clock_latency`` on them would be
+  off by about the tree delay.
+
+Check against flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-views`` (``checks/views_check.tcl``, ``views_parent.tcl`` and
+``views_compare.tcl``) builds a parent that holds the macro as ``u_block``
+with every pin on a parent port, in ``func`` and ``shift`` at SS and FF. Its
+flat side times the macro's netlist and SPEF in ``sta`` with propagated
+clocks and sign-off's derates, and its view side reads the two views as
+above. The port nets lose their wires when a SPEF is read with
+``read_spef -path``, so the flat side reads them again under the parent's
+names and fails on any net left unannotated. Both sides count from the mean
+clock arrival. Every input is compared on setup and hold slack and every
+output on late and early arrival, per rise and fall, at every table point
+and midway between them. The check fails where a view is optimistic at any
+point, pessimistic by more than 10 ps, or where one side has a path and the
+other none. It also times hold inside the macro at FF, with a BUFx12 of the
+parent on each clock pin, against the macro alone, and fails below 0.
 
 Bit-sliced registers
 --------------------
@@ -419,9 +525,6 @@ Known limitations
   load-length error that it did not expect.
 - ``LANES`` can't be read on the ring. A stream encoded for four lanes sets
   the kind bit on every block that holds a group of four.
-- Hold inside the macro is thin at FF (+0.8 ps worst), so a flat run of the
-  top, which reads hold a few picoseconds worse than the macro alone, must
-  confirm it.
 
 Four-lane macro
 ---------------
@@ -584,34 +687,12 @@ macro draws 59.6 mW on its own workload.
 Four-lane views
 ~~~~~~~~~~~~~~~
 
-``make spmv4-views`` writes the views from the routed database into
-``build/spmv4/handoff`` with ``flow/views.tcl``, one session for each corner,
-and ``make spmv4-signoff`` builds them on its way. In r32's logs each session
-read the twelve libraries of its own corner and none of the other.
-``make spmv4-check-views`` reads them back as a parent would, and passed at SS
-and FF in r30.
-
-- ``bugle_spmv4.lef``: the abstract above, with pins, supply straps and
-  obstructions.
-- ``bugle_spmv4_slow.lib`` and ``bugle_spmv4_fast.lib``: timing at SS
-  (0.63 V, 100 C) and FF, with the contents listed for ``bugle_spmv``.
-- ``bugle_spmv4_slow.sdc`` and ``bugle_spmv4_fast.sdc``: the sign-off
-  functional constraints, standalone.
-- ``6_final.gds``, ``6_final.v`` and ``6_final.spef``: the layout, netlist and
-  parasitics.
-
-The LEF and both Liberty views of r37, rebuilt unchanged by r40, are
-committed in ``views/``, and the
-sign-off command's rebuilt check holds them to each new build
-(``[[rebuilt]]`` in ``signoff/bugle_spmv4.toml``). The GDS, netlist, SPEF and
-SDC are rebuilt by ``make spmv4-views`` from a clean checkout. The views of
-r37 and r40 read back at SS and FF.
-
-The Liberty arcs are scalar, as for ``bugle_spmv``. Read back at SS in r30, the
-Liberty was optimistic against flat timing of the block by 35 to 53 ps of setup
-and 13 to 36 ps of hold at the inputs, and by 26 to 39 ps of hold at the
-outputs. At FF the same figures are 20 to 31 ps, 8 to 23 ps and 14 to 21 ps.
-Hold at the boundary must therefore be confirmed in flat timing of the top.
+``make spmv4-views`` writes the views of `Views`_ into
+``build/spmv4/handoff`` under the name ``bugle_spmv4``
+(``bugle_spmv4_MODE_CORNER.lib`` and ``_early.lib``, ``bugle_spmv4.lef``),
+and ``make spmv4-check-views`` compares them with flat timing in the same
+way. They are read as the three-lane views are, with ``u_core/`` inside
+the macro's instance names.
 
 Four-lane rate
 ~~~~~~~~~~~~~~
@@ -641,8 +722,6 @@ differences.
   error that the host did not expect can mean a stream sent to the wrong
   macro. A stream encoded for three lanes runs on ``bugle_spmv4`` unchanged,
   at up to three nonzeros a cycle.
-- Hold inside the macro is thin at FF (+0.8 ps worst in r37 and r40), so
-  a flat run of the top must confirm it.
 
 Changes since release 1.0
 -------------------------

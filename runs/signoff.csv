@@ -3,35 +3,35 @@ bugle_spmv,bench_cycles,5364
 bugle_spmv,bench_lanes,3
 bugle_spmv,bench_nnz_per_kcycle,2998
 bugle_spmv,bench_xload_cycles,256
-bugle_spmv,cell_area_um2,9051.92
+bugle_spmv,cell_area_um2,9320.78
 bugle_spmv,core_area_um2,21767.8
 bugle_spmv,die_area_um2,23096.6
 bugle_spmv,excepted_endpoints,448
 bugle_spmv,exceptions,8
-bugle_spmv,hold_slack_ns,0.002758
+bugle_spmv,hold_slack_ns,0.00856
 bugle_spmv,max_delays_ns,1
 bugle_spmv,nnz_per_lane_kcycle,999.333
 bugle_spmv,period_ns,1
-bugle_spmv,power_mw,59.6203
-bugle_spmv,setup_slack_ns,0.022698
+bugle_spmv,power_mw,59.8427
+bugle_spmv,setup_slack_ns,0.010212
 bugle_spmv,synth_cells,60352
 bugle_spmv,timed_endpoints,41048
-bugle_spmv,wire_length_um,298097
+bugle_spmv,wire_length_um,304647
 bugle_spmv4,bench_cycles,4583
 bugle_spmv4,bench_lanes,4
 bugle_spmv4,bench_nnz_per_kcycle,4000
 bugle_spmv4,bench_xload_cycles,256
-bugle_spmv4,cell_area_um2,10205.4
+bugle_spmv4,cell_area_um2,10502.1
 bugle_spmv4,core_area_um2,25985.5
 bugle_spmv4,die_area_um2,27435.6
 bugle_spmv4,excepted_endpoints,448
 bugle_spmv4,exceptions,8
-bugle_spmv4,hold_slack_ns,0.000838
+bugle_spmv4,hold_slack_ns,0.010861
 bugle_spmv4,max_delays_ns,1
 bugle_spmv4,nnz_per_lane_kcycle,1000
 bugle_spmv4,period_ns,1
-bugle_spmv4,power_mw,71.7836
-bugle_spmv4,setup_slack_ns,0.02873
+bugle_spmv4,power_mw,72.0403
+bugle_spmv4,setup_slack_ns,0.025398
 bugle_spmv4,synth_cells,69967
 bugle_spmv4,timed_endpoints,44544
-bugle_spmv4,wire_length_um,352845
+bugle_spmv4,wire_length_um,362353

@@ -85,16 +85,40 @@ text = ["default: begin"]
 reason = "state_q leaves reset as STATE_HEADER and every arm of the state machine assigns one of its five states. Codes 5 to 7 come only from scan shift in the netlist, and the default arm returns them to STATE_HEADER."
 
 # HAND-OFF VIEWS
-# The LEF abstract and the Liberty views at SS and FF are committed under views/
-# from the closing run, and must match what `make spmv4-views` builds.
+# The LEF abstract and the late and early Liberty views of each mode at SS and
+# FF are committed under views/ from the closing run, and must match what `make spmv4-views` builds.
 [[rebuilt]]
 committed = "views/bugle_spmv4.lef"
 built = "build/spmv4/handoff/bugle_spmv4.lef"
 
 [[rebuilt]]
-committed = "views/bugle_spmv4_slow.lib"
-built = "build/spmv4/handoff/bugle_spmv4_slow.lib"
+committed = "views/bugle_spmv4_func_slow.lib"
+built = "build/spmv4/handoff/bugle_spmv4_func_slow.lib"
 
 [[rebuilt]]
-committed = "views/bugle_spmv4_fast.lib"
-built = "build/spmv4/handoff/bugle_spmv4_fast.lib"
+committed = "views/bugle_spmv4_func_slow_early.lib"
+built = "build/spmv4/handoff/bugle_spmv4_func_slow_early.lib"
+
+[[rebuilt]]
+committed = "views/bugle_spmv4_func_fast.lib"
+built = "build/spmv4/handoff/bugle_spmv4_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/bugle_spmv4_func_fast_early.lib"
+built = "build/spmv4/handoff/bugle_spmv4_func_fast_early.lib"
+
+[[rebuilt]]
+committed = "views/bugle_spmv4_shift_slow.lib"
+built = "build/spmv4/handoff/bugle_spmv4_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/bugle_spmv4_shift_slow_early.lib"
+built = "build/spmv4/handoff/bugle_spmv4_shift_slow_early.lib"
+
+[[rebuilt]]
+committed = "views/bugle_spmv4_shift_fast.lib"
+built = "build/spmv4/handoff/bugle_spmv4_shift_fast.lib"
+
+[[rebuilt]]
+committed = "views/bugle_spmv4_shift_fast_early.lib"
+built = "build/spmv4/handoff/bugle_spmv4_shift_fast_early.lib"

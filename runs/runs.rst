@@ -53,6 +53,9 @@ r40    GDS, sign-off  72,416        +28.7     0           +0.8      0          0
 r41    analysis       --            --        --          --        --         --     --      r41_ir_nodes.rst
 r42    analysis       --            --        --          --        --         --     --      r42_grid_trial.rst
 r43    analysis       --            --        --          --        --         --     --      r43_views_check_release_1_1.rst
+r44    GDS, sign-off  67,180        +10.2     0           +8.6      0          0      12,481  r44_three_lane_release_flow.rst
+r45    GDS, sign-off  76,487        +25.4     0           +10.9     0          0      14,715  r45_four_lane_release_flow.rst
+r46    fill stage     --            --        --          --        --         325    --      r46_route_eco_trial.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -168,6 +171,10 @@ figure, and their areas are the sign-off command's. r41 runs the final report's 
 routed databases of r39 and r40 to place each rail's worst node, and r42
 builds their grid again with M5 straps every 2.7 um for the same analysis.
 r43 runs the views check against flat timing on the release 1.1 builds.
+r44 and r45 are ``make finish`` of both macros at 3885ff3 in a working
+checkout, not clean runs, with the views of release 1.2 written on them; their
+areas are the sign-off command's. r46 is the route ECO trial on r44's routed
+database, stopped in its detailed route; its DRC column is the router's count.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

@@ -635,20 +635,22 @@ pins              edge    placement
 Power and layers
 ~~~~~~~~~~~~~~~~
 
-Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 and M6
-straps at a 5.4 um pitch, M5 straps over each SRAM that pick up its M4
-supply bars, M7 straps of 0.544 um at a 10.8 um pitch that join M6 to M8,
+Signals route on M2 to M7. The power grid has M1 and M2 rails, M5 straps
+at a 2.7 um pitch over the whole core (the SRAMs included, where they pick
+up the M4 supply bars), M6 straps at a 5.4 um pitch, M7 straps of 0.544 um at a 10.8 um pitch that join M6 to M8,
 and M8 and M9 straps at a 10.8 um pitch that carry only power.
 The M9 straps are the block's supply pins. LVT is the base flavour, and SLVT
 is allowed where timing needs it, on at most 25% of cells.
 
 The M5 straps are 0.12 um wide, the M6 straps 0.288 um and the M8 and M9
-straps 1.6 um. The three-lane macro dropped 1.08% (7.6 mV) of its 0.63 V
-rail at 59.6 mW in r22, with 15 mW of it in the six SRAMs. The four-lane
-macro draws about a quarter more on the same grid, 20 mW of it in its eight
-SRAMs, so we expect about 1.4% against the 3% limit, and the sign-off
-command's figure of r25 stands in its place (``bugle_spmv4`` results in the
-README).
+straps 1.6 um. The M5 pitch was 5.4 um up to release 1.1. The SRAM halos
+then left the rails of each channel with one or two stacks to M5, and the
+flow's own vectorless analysis at SS read 3.12% there (r41). At 2.7 um it
+reads under 1.8% in both macros (r44, r45), which leaves a parent at least
+0.5% of the 3% on the macro's worst node, since the drops of the levels add.
+The flow's analysis must stay at or under 2.5% per rail (``make
+ir-nodes``), and the sign-off command's, with the workload at the typical
+corner, under the 3% limit.
 
 Clocking
 --------
@@ -668,17 +670,24 @@ registers of each clock must arrive within 5% of the period or 30 ps of that
 mean, and the clock slew at every register must be at most
 60 ps at the typical corner.
 
-Hold is repaired in three steps, each against more than sign-off's 10 ps of
-uncertainty at FF:
+Hold is repaired in three steps, each against the flow's own hold
+uncertainty of 16 ps at FF: sign-off's 10 ps and 6 ps that a parent's flat
+timing may take from hold inside the macro, so that the macro leaves
+sign-off with at least 6 ps in each mode.
 
-- After the tree and at global route, repair aims 8 ps above that, and
-  10 ps more at the SRAM data and address pins, because extraction of the
-  routed database takes up to about 17 ps from an SRAM pin whose clock
-  arrives through a long routed leaf wire (r30).
+- After the tree and at global route, repair aims 8 ps above that, because
+  extraction takes 3 to 8 ps from the estimate, and 18 ps more at the SRAM
+  data and address pins (26 ps more at global route in the three-lane
+  macro), because extraction of the routed database takes up to about 17 ps
+  from an SRAM pin whose clock arrives through a long routed leaf wire (r30,
+  r36).
 - After detailed routing, the fill stage extracts the routed database. Each
   endpoint that then misses hold, with the SRAM margin, gets delay cells
   (``HB1xp67``) at its pin until it reads 3 ps, where its setup path keeps
-  20 ps, and only the nets of the new cells are routed again.
+  20 ps. The nets of the new cells and of every cell within a row and 2 um
+  of them are routed again, and the stage fails unless that route ends
+  with no violation. Where it had cells to place (r46) it did not end
+  clean, so both release builds must reach the fill stage with no miss.
 - The swap ECO then trades cells for their footprint twins (SLVT to LVT,
   buffers to hold buffers) on endpoints under 3 ps.
 

@@ -9,9 +9,9 @@ pack at most three nonzeros into a group. The figures below come from run r22
 (the clean ``make signoff`` of commit 5798b12, whose build passed
 ``signoff run --release``; see the README) unless a line names another run.
 They are release 1.0's. The views now in ``views/`` are those of release
-1.1 (run r39, the clean ``make signoff`` of 3e6750d, which rebuilt r38's
-views), and where its figures differ they are given under `Changes since
-release 1.0`_; the pins, supply straps and budgets are the same.
+1.2, and where its figures differ they are given under `Changes in release
+1.2`_ and `Changes since release 1.0`_; the pins, supply pins and budgets
+are the same.
 
 A parent can hold either macro. The four-lane derivative, macro name
 ``bugle_spmv4``, has the ports, pin edges, port budgets, clocks and modes of
@@ -60,16 +60,32 @@ Supply
 
 The M9 straps are the supply pins. The parent's grid must land on every one
 of them on M9 (or reach them from above), since the macro's grid is fed only
-there. The macro's own static drop, fed at every strap, is 1.08% of the
-0.7 V supply (7.6 mV on VDD, 5.9 mV on VSS) at 59.6 mW of workload power at
-the typical corner, against a limit of 3% per rail for each level. The drops
-of the levels add, so the parent's grid must hold its own drop to the straps
-within the rest of the chip's budget: where the macro's 1.08% and the
-parent's drop share one 3% budget, the parent has 1.92% (13.4 mV at 0.7 V)
-left to the straps. The worst VDD node in r22 is a clock buffer in the gap
-between the north row's lanes 0 and 1 (x 68.9, y 89.9 um), between the SRAMs,
-where the rails and the single-cut vias up to M5 carry most of the drop, as
-record r12 found for lane 0's channel.
+there. The drops of the levels add, so the macro's share of the 3% per rail
+is its drop at its own worst node, and the parent's grid must hold its drop
+to the straps within the rest. Release 1.2 gives both figures for each rail,
+fed at every strap: the flow's own analysis (SS, 0.63 V, vectorless power)
+and the sign-off command's (the bench's workload at the typical corner,
+0.7 V).
+
+===============  ====  ======================  ======================  ==============
+macro            rail  flow's analysis, SS     sign-off ``ir``, TT     parent's rest
+===============  ====  ======================  ======================  ==============
+``bugle_spmv``   VDD   11.31 mV, 1.80%         3.98 mV, 0.57%          1.20% (SS)
+``bugle_spmv``   VSS   11.07 mV, 1.76%         3.28 mV, 0.47%          1.24% (SS)
+``bugle_spmv4``  VDD   11.19 mV, 1.78%         4.00 mV, 0.57%          1.22% (SS)
+``bugle_spmv4``  VSS   11.10 mV, 1.76%         4.09 mV, 0.58%          1.24% (SS)
+===============  ====  ======================  ======================  ==============
+
+The figures are those of r44 and r45, the builds of the release 1.2 flow
+that the clean runs repeat. The parent's rest is counted against the flow's
+figure, the more pessimistic of the two, and leaves at least the 0.5% that
+the plan asks. The flow's worst nodes lie among the multiplier cells of
+lane 0 (three lanes, x 22.7, y 99.1 um) and of lane 2 (four lanes, x 28.2,
+y 13.2 um); the sign-off command's lie at the SRAMs of lanes 1 and 2 and,
+at four lanes, at a clock buffer in lane 0's channel. Release 1.2 has core
+M5 straps every 2.7 um in place of 5.4 um, so that no rail of an SRAM channel
+is fed by only one or two stacks (see `Static drop at three and four
+lanes`_, which describes the grid of the earlier releases).
 
 Clocks
 ------
@@ -82,7 +98,7 @@ the mean arrival over all the registers of ``clk``, from which the port
 budgets count, is stated in each Liberty view. A parent that times the macro
 with ideal clocks must set the latency at the macro's clock pin to the
 Liberty's clock tree path less that mean, because OpenSTA removes the tree
-path from every arc.
+path from every arc (see `Reading the views in a parent`_).
 
 Resets and sequencing
 ---------------------
@@ -584,12 +600,9 @@ pins                   edge    layer  placement
 Four-lane supply
 ~~~~~~~~~~~~~~~~
 
-The parent's grid must land on every M9 strap, as for ``bugle_spmv``. The
-macro's own static drop, fed at every strap, is 1.02% of the 0.7 V supply
-(7.13 mV on VDD, 6.12 mV on VSS) at 71.8 mW of workload power at the typical
-corner, against the limit of 3% per rail. Where the macro and the parent
-share one 3% budget, the parent has 1.98% (13.9 mV at 0.7 V) left to the
-straps.
+The parent's grid must land on every M9 strap, as for ``bugle_spmv``, and
+the macro's share of each rail is in the table under `Supply`_. The rest of
+this section describes release 1.1's grid, with M5 straps every 5.4 um.
 
 The worst node of both rails in r37 is a level-6 buffer of the ``clk`` tree
 (``clkbuf_6_29_0_clk_regs``) in lane 0's channel between its dictionary and
@@ -774,3 +787,32 @@ latency from the new views.
 The settings added for ``bugle_spmv4`` alone (scan chains ordered by clock
 gate and a fanout limit of 40 in repair) do not apply to ``bugle_spmv``,
 which keeps release 1.0's chain order.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 changes no RTL, pin, outline, port budget or limit. Both
+macros were placed and routed again with the changes below; the figures are
+those of r44 and r45 against release 1.1's r39 and r40.
+
+- Grid (3885ff3). Core M5 straps every 2.7 um in place of 5.4 um. The flow's
+  analysis at SS fell from 3.12% to 1.80% (three lanes) and from 2.63% to
+  1.78% (four lanes), and the sign-off figure from 0.94% to 0.57% and from
+  1.02% to 0.58%. Global routing used 8.2% of the M5 tracks, against 6.9%,
+  with no overflow.
+- Hold (3885ff3). The flow repairs hold against 6 ps more uncertainty
+  (``BUGLE_PARENT_HOLD``), and sign-off holds 6 ps at FF in each mode as a
+  goal. Hold at FF rose from +2.8 to +8.6 ps and from +0.8 to +10.9 ps, for
+  7,744 and 7,338 hold buffers against 4,055 and 3,267, most of the new ones
+  on scan shift links. Setup fell from +22.7 to +10.2 ps and from +28.7 to
+  +25.4 ps, and the cell counts rose to 67,180 and 76,487.
+- Views (919fa51, ae33575). A late and an early view of each mode and
+  corner, taken from the macro's own flat timing (see `Views`_), in place of
+  the installed writer's ``func`` views. The LEF is unchanged.
+- Route ECO (3885ff3). It also routes again the nets of every cell beside a
+  new cell, and the fill stage fails unless its route ends clean. In r46,
+  with three cells to place, it did not (325 spacing violations on M1 and
+  M2), so a build that misses hold after routing stops there.
+- ``make release-match`` names release 1.1 by its commit, 3e6750d, since a
+  clone of the repository need not carry the tags.
+

@@ -501,7 +501,7 @@ README.
      - No early branch. The input hold buffers stay as the cost of the
        interfaces' 0 ps minimum input delay (integration notes, Timing at
        the boundary).
-     - Hold buffers by class in r47 and r48 against release 1.1 (r39, r40).
+     - Hold buffers by class in r49 and r50 against release 1.1 (r39, r40).
    * - E2
      - major
      - Hold repaired to +5 ps inside the macro against the 4 to 6 ps that a
@@ -512,7 +512,7 @@ README.
        as a goal. The views check's flat parent reports hold inside the
        macro at FF and fails below 0.
      - Sign-off hold at FF in both modes and the views check's internal hold
-       in r47 and r48; r43 compares parent and macro alone on release 1.1.
+       in r49 and r50; r43 compares parent and macro alone on release 1.1.
    * - E3
      - major
      - A grid sized to read 3% under the flow's own analysis. A parent grid
@@ -522,7 +522,7 @@ README.
        at SS reads at most 2.5% per rail (``make ir-nodes`` fails above it).
        The integration notes give each rail's drop under both analyses.
      - r42 on the release 1.1 layouts; the flow's IR report, ``make
-       ir-nodes`` and the sign-off ``ir`` check in r47 and r48.
+       ir-nodes`` and the sign-off ``ir`` check in r49 and r50.
    * - E4
      - minor
      - ``res_tready`` and ``scan_in`` on the early branch of E1. ``res_tready``
@@ -538,5 +538,6 @@ README.
        analysis at FF leaves the flop after it unconstrained.
      - Views of each mode, ``func`` and ``shift``, and the views check run in
        both.
-     - The views check in ``func`` and ``shift`` at SS and FF in r47 and
-       r48.
+     - The views check in ``func`` and ``shift`` at SS and FF in r49 and
+       r50; in r47 it failed in ``shift`` at SS on two ``scan_out`` pins by
+       up to 0.48 ps, fixed in the views writer (r47's record).

@@ -247,7 +247,12 @@ that corner's libraries loaded:
   gates have no clock (chain 5 starts behind one). The ``shift`` sessions and
   the check hold ``scan_en`` at every load except the clock gates' test pins.
   ``scan_en`` itself gets no arc: it is static in each mode, and the parent
-  must hold it steady while a mode lasts.
+  must hold it steady while a mode lasts. Its port also takes no part in the
+  data slew sweep, as in the check: OpenSTA carries a slew set on it to the
+  outputs of the gates that it holds, and in the clean run r47 the sweep's
+  last slew, 300 ps, made ``scan_out[7]``'s early clock-to-output in the
+  ``shift`` view at SS 0.48 ps later than flat timing, which the check
+  failed.
 - Output pins are written with no capacitance, since OpenSTA adds an
   output's Liberty capacitance to the load that its own arcs see.
 
@@ -806,9 +811,12 @@ those of r44 and r45 against release 1.1's r39 and r40.
   7,744 and 7,338 hold buffers against 4,055 and 3,267, most of the new ones
   on scan shift links. Setup fell from +22.7 to +10.2 ps and from +28.7 to
   +25.4 ps, and the cell counts rose to 67,180 and 76,487.
-- Views (919fa51, ae33575). A late and an early view of each mode and
-  corner, taken from the macro's own flat timing (see `Views`_), in place of
-  the installed writer's ``func`` views. The LEF is unchanged.
+- Views (919fa51, ae33575, and the release commit). A late and an early
+  view of each mode and corner, taken from the macro's own flat timing (see
+  `Views`_), in place of the installed writer's ``func`` views. The LEF is
+  unchanged. The release commit keeps ``scan_en`` out of the writer's data
+  slew sweep (r47), which changes the ``shift`` views of both macros and
+  leaves the ``func`` views as they were.
 - Route ECO (3885ff3). It also routes again the nets of every cell beside a
   new cell, and the fill stage fails unless its route ends clean. In r46,
   with three cells to place, it did not (325 spacing violations on M1 and

@@ -50,6 +50,17 @@ foreach clock [all_clocks] {
 }
 set data_inputs [all_inputs -no_clocks]
 set outputs [all_outputs]
+
+# scan_en is static in each mode, and a parent holds it steady, so its port
+# takes no part in the data slew sweep, as in the views check. A slew set on it
+# still reaches the outputs of the gates that it holds (the scan_out gates in
+# shift) and moved their clock-to-output by up to 1.5 ps against flat timing.
+set swept_inputs {}
+foreach port $data_inputs {
+  if {[get_full_name $port] ne "scan_en"} {
+    lappend swept_inputs $port
+  }
+}
 set_clock_uncertainty 0 [all_clocks]
 
 proc port_pin {port} {
@@ -109,10 +120,12 @@ if {$mode eq "shift"} {
   }
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 $scan_enables
-
-  # scan_en itself stays static, so its pin gets no arc
-  dict unset input_clocks scan_en
 }
+
+# scan_en itself stays static in both modes, so its pin gets no arc. In func,
+# where the mode holds it at its port, the port read a slack of 0 once its slew
+# was left out of the sweep, so its arcs are left out by name.
+dict unset input_clocks scan_en
 
 # OUTPUT PARASITICS
 # A net's reduced parasitics keep the port load that they were first computed
@@ -224,7 +237,7 @@ foreach clock_slew [lsort -real [concat $clock_slews [midpoints $clock_slews]]] 
     lassign [table_slot $data_slew $data_slews] data_table row
     if {$clock_table eq "between" && $data_table eq "between"} continue
     set table $data_table-$clock_table
-    set_input_transition $data_slew $data_inputs
+    set_input_transition $data_slew $swept_inputs
     dict for {name clock} $input_clocks {
       set port [get_ports $name]
       foreach rf {rise fall} {

@@ -7,7 +7,7 @@ hold margin in the flow's hold uncertainty (SRAM clock pins 34 ps, 42 ps at
 global route's repair). The views of release 1.2 were written on its routed
 database with the views writer of 919fa51 and ae33575, and ``signoff run``
 (with ``--record``) and the project's checks ran on it. It is not a clean
-run; r47 is.
+run; r49 is.
 
 Flow
 ----
@@ -31,11 +31,15 @@ Sign-off and checks
 
 ``signoff run`` passed every check but ``rebuilt`` (release 1.1's views
 were still committed) and ``record``, whose cell area and wire moved; both
-goals of 6 ps of hold at FF passed. The views check passed in ``func`` and
-``shift`` at SS and FF (pessimism 0.97 to 4.66 ps, worst at ``res_tvalid``
-late fall) after the shift views gained their ``scan_en`` pin (ae33575), and
-hold inside the macro in the parent was +8.534 ps in both modes, equal to the
-macro alone within 0.026 ps.
+goals of 6 ps of hold at FF passed. The views check's comparison passed in
+``func`` and ``shift`` at SS and FF (pessimism 0.97 to 4.66 ps, worst at
+``res_tvalid`` late fall), and hold inside the macro in the parent was
++8.534 ps in both modes, equal to the macro alone within 0.026 ps. That check
+ran on the ``shift`` views written before ae33575, whose abstract check
+failed on the missing ``scan_en`` pin; the ``shift`` views were then written
+again with ae33575's writer and committed in c46d533 without a further check
+in this build. The clean run r47 found them optimistic at two ``scan_out``
+pins by up to 0.48 ps.
 
 =============================  ===============  ===============
 figure                         r39              r44

@@ -4,7 +4,7 @@ r45: the four-lane macro with the flow of release 1.2
 Run r45 is ``make spmv4-finish`` of ``bugle_spmv4`` at 3885ff3 in the
 working checkout of r44, its detailed route after r44's, followed by the
 views, ``signoff run --record`` and the project's checks as for r44. It is
-not a clean run; r48 is.
+not a clean run; r50 is.
 
 The tree's repair put in 7,133 hold buffers (3,117 in r40) at +32.8 ps of
 setup. Global routing had no overflow (M3 32.0%, M5 8.3%), and detailed
@@ -15,9 +15,12 @@ routing took 51 min 38 s (27.3 GB) with no violation::
     ECO end: setup 25.4 ps at slow, hold 3.3 ps at fast, 0 clock drivers and 64 cells to SLVT, 0 to LVT, 2 hold buffers, SLVT 11.5%
 
 ``signoff run`` passed every check but ``rebuilt``, and recorded its figures.
-The views check passed in both modes and corners (pessimism 0.95 to
-4.48 ps), and hold inside the macro in the parent was +10.861 ps in both
-modes, equal to the macro alone.
+The views check's comparison passed in both modes and corners (pessimism
+0.95 to 4.48 ps), and hold inside the macro in the parent was +10.861 ps in
+both modes, equal to the macro alone. As in r44, that check ran on the
+``shift`` views written before ae33575, and the ``shift`` views committed in
+c46d533 were written again afterwards without a further check in this build;
+the clean run r48 passed the check on them.
 
 =============================  ===============  ===============
 figure                         r40              r45

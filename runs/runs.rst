@@ -56,6 +56,8 @@ r43    analysis       --            --        --          --        --         -
 r44    GDS, sign-off  67,180        +10.2     0           +8.6      0          0      12,481  r44_three_lane_release_flow.rst
 r45    GDS, sign-off  76,487        +25.4     0           +10.9     0          0      14,715  r45_four_lane_release_flow.rst
 r46    fill stage     --            --        --          --        --         325    --      r46_route_eco_trial.rst
+r47    GDS, sign-off  67,180        +10.2     0           +8.6      0          0      12,481  r47_clean_runs_views_miss.rst
+r48    GDS, sign-off  76,487        +25.4     0           +10.9     0          0      14,715  r47_clean_runs_views_miss.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -175,6 +177,10 @@ r44 and r45 are ``make finish`` of both macros at 3885ff3 in a working
 checkout, not clean runs, with the views of release 1.2 written on them; their
 areas are the sign-off command's. r46 is the route ECO trial on r44's routed
 database, stopped in its detailed route; its DRC column is the router's count.
+r47 and r48 are the clean ``make signoff`` and ``make spmv4-signoff`` of
+c46d533: both ``SIGNOFF PASS`` and equal to r44 and r45 in every recorded
+figure, but r47's views check failed in ``shift`` at SS by 0.48 ps, so
+c46d533 was not released; their areas are the sign-off command's.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

@@ -76,16 +76,17 @@ macro            rail  flow's analysis, SS     sign-off ``ir``, TT     parent's 
 ``bugle_spmv4``  VSS   11.10 mV, 1.76%         4.09 mV, 0.58%          1.24% (SS)
 ===============  ====  ======================  ======================  ==============
 
-The figures are those of r44 and r45, the builds of the release 1.2 flow
-that the clean runs repeat. The parent's rest is counted against the flow's
-figure, the more pessimistic of the two, and leaves at least the 0.5% that
-the plan asks. The flow's worst nodes lie among the multiplier cells of
-lane 0 (three lanes, x 22.7, y 99.1 um) and of lane 2 (four lanes, x 28.2,
-y 13.2 um); the sign-off command's lie at the SRAMs of lanes 1 and 2 and,
-at four lanes, at a clock buffer in lane 0's channel. Release 1.2 has core
-M5 straps every 2.7 um in place of 5.4 um, so that no rail of an SRAM channel
-is fed by only one or two stacks (see `Static drop at three and four
-lanes`_, which describes the grid of the earlier releases).
+The figures are those of the release runs r49 and r50, equal to those of r44
+and r45, the working builds of the same flow. The parent's rest is counted
+against the flow's figure, the more pessimistic of the two, and leaves at
+least the 0.5% that the plan asks. The flow's worst nodes lie among the
+multiplier cells of lane 0 (three lanes, x 22.7, y 99.1 um) and of lane 2
+(four lanes, x 28.2, y 13.2 um); the sign-off command's lie at the SRAMs of
+lanes 1 and 2 and, at four lanes, at a clock buffer in lane 0's channel.
+Release 1.2 has core M5 straps every 2.7 um in place of 5.4 um, so that no
+rail of an SRAM channel is fed by only one or two stacks (see `Static drop
+at three and four lanes`_, which describes the grid of the earlier
+releases).
 
 Clocks
 ------
@@ -159,7 +160,7 @@ Hold at the boundary and inside
 The stream and load inputs have a minimum input delay of 0 ps, and their
 capture registers stand at the pins, so every ``mat_tdata`` and
 ``xld_tdata`` bit needs hold buffers between the pin and its register
-(1,332 and 392 functional hold paths in r44). These buffers are the cost of
+(1,332 and 392 functional hold paths in r44 and r49). These buffers are the cost of
 the 0 ps minimum. Clocking the capture registers earlier than the mean
 would only move the hold check to their fan-out, the skid buffer and window
 registers that end the aligner's pointer loop, where hold buffers would take
@@ -798,7 +799,8 @@ Changes in release 1.2
 
 Release 1.2 changes no RTL, pin, outline, port budget or limit. Both
 macros were placed and routed again with the changes below; the figures are
-those of r44 and r45 against release 1.1's r39 and r40.
+those of r44 and r45, which the release runs r49 and r50 repeat, against
+release 1.1's r39 and r40.
 
 - Grid (3885ff3). Core M5 straps every 2.7 um in place of 5.4 um. The flow's
   analysis at SS fell from 3.12% to 1.80% (three lanes) and from 2.63% to

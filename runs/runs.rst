@@ -58,6 +58,8 @@ r45    GDS, sign-off  76,487        +25.4     0           +10.9     0          0
 r46    fill stage     --            --        --          --        --         325    --      r46_route_eco_trial.rst
 r47    GDS, sign-off  67,180        +10.2     0           +8.6      0          0      12,481  r47_clean_runs_views_miss.rst
 r48    GDS, sign-off  76,487        +25.4     0           +10.9     0          0      14,715  r47_clean_runs_views_miss.rst
+r49    GDS, sign-off  67,180        +10.2     0           +8.6      0          0      12,481  r49_release_three_lane.rst
+r50    GDS, sign-off  76,487        +25.4     0           +10.9     0          0      14,715  r50_release_four_lane.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -181,6 +183,10 @@ r47 and r48 are the clean ``make signoff`` and ``make spmv4-signoff`` of
 c46d533: both ``SIGNOFF PASS`` and equal to r44 and r45 in every recorded
 figure, but r47's views check failed in ``shift`` at SS by 0.48 ps, so
 c46d533 was not released; their areas are the sign-off command's.
+r49 and r50 are the clean ``make signoff`` and ``make spmv4-signoff`` of
+f117340, tag ``v1.2``, each followed by ``signoff run --release`` on its
+build; they equal r47 and r48 in every recorded figure, and their areas are
+the sign-off command's.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

@@ -826,3 +826,10 @@ release 1.1's r39 and r40.
 - ``make release-match`` names release 1.1 by its commit, 3e6750d, since a
   clone of the repository need not carry the tags.
 
+After release 1.2 the route ECO takes the wires off every signal net and
+routes the whole block again along the incremental global route's guides,
+since rerouting only the new cells' nets and their neighbours' did not end
+clean. In r51 it placed three delay cells and routed clean in 47 min. A
+build whose routed database meets the flow's hold, as both release builds
+do, is unchanged by it.
+

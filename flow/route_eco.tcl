@@ -4,7 +4,7 @@
 # SRAM data pins whose clock arrives late through its routed leaf wire (r30).
 # Each endpoint that misses hold gets delay cells at its pin until it reads
 # the target, the new cells are legalized with every other cell locked, and
-# only the nets they touch are routed again. Slack is judged against the
+# the block is routed again along its global route guides (see REROUTE). Slack is judged against the
 # flow's own constraints, with the extra SRAM hold margin, on an extraction of
 # the routed database made in a session of its own (flow/route_eco_spef.tcl),
 # since extraction in this session would spoil the wires that the router
@@ -55,9 +55,22 @@ if {$eco_hold eq "none" || $eco_hold >= $eco_miss} {
 }
 
 # DELAY CELLS
-# Routing state is kept from here, so that only the nets that the new cells
-# touch are routed again.
+# Global routing state is kept from here, so that only the nets that the new
+# cells touch get new guides.
 source $::env(FASTROUTE_TCL)
+# The final stages' sessions erase FILL_CELLS, so the fill cells put back
+# after the route are the masters of the fillers taken out here.
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} {
+    dict set fill_masters [$master getName] 1
+  }
+}
+set fill_masters [dict keys $fill_masters]
+if {[llength $fill_masters] == 0} {
+  utl::error FLW 948 "Route ECO: the routed database has no fill cells to put back."
+}
 remove_fillers
 global_route -start_incremental
 
@@ -144,57 +157,43 @@ foreach inst $locked {
 check_placement
 
 # REROUTE
-# The nets of the new cells lose their wires, and so do those of every cell
-# within a site row and 2 um of a new cell: in r36 the routed wires beside the
-# new cells left 344 spacing violations that the router's first passes, which
-# keep every routed net, could not mend.
-set reach [expr {2 * $scale}]
-set new_boxes {}
-foreach inst [$block getInsts] {
-  if {[string match *route_eco_hold_* [$inst getName]]} {
-    lappend new_boxes [$inst getBBox]
-  }
-}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  foreach new_box $new_boxes {
-    if {[$box xMax] < [$new_box xMin] - $reach || [$box xMin] > [$new_box xMax] + $reach} continue
-    if {[$box yMax] < [$new_box yMin] - [$new_box getDY] || [$box yMin] > [$new_box yMax] + [$new_box getDY]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend touched [$net getName]
-      }
-    }
-    break
-  }
-}
-set touched [lsort -unique $touched]
-puts "Route ECO: [llength $touched] nets lose their wires"
-foreach name $touched {
+# Every signal net loses its wires and keeps the guide that the incremental
+# global route gives it, so the detailed router routes the whole block again
+# along the routed block's guides, as the sign-off command's help on closing
+# gives for an ECO's route on a routed block. Rerouting only the new cells'
+# nets and their neighbours' did not end clean: in r36 the wires kept beside
+# the new cells left 344 spacing violations and a pin without an access point
+# (DRT-1231), and in r46, with every net within a row and 2 um of the three
+# new cells ripped, the router stood at 325 M1 and M2 spacing violations from
+# its fourth pass on. A whole detailed route costs about an hour on twelve
+# threads, and only a build that misses hold after routing pays it.
+foreach name [lsort -unique $touched] {
   set net [$block findNet $name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -end_incremental
-# The global router writes a guide for every net, and the detailed router
-# assigns tracks along every guide, also where a net keeps its routed wires:
-# the new track shapes then lie over the old wires, and the first pass read
-# over a million violations (r33, r36). Only the nets that lost their wires
-# keep their guides, so only they are routed again.
-set kept 0
+set ripped 0
+set unguided {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   if {[$net getWire] ne "NULL"} {
-    $net clearGuides
-  } else {
-    incr kept
+    odb::dbWire_destroy [$net getWire]
+    incr ripped
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
   }
 }
-puts "Route ECO: guides kept for $kept nets without wires"
+if {[llength $unguided]} {
+  utl::error FLW 947 "Route ECO: [llength $unguided] nets have no guide after global routing,\
+    [lindex $unguided 0] the first."
+}
+set touched [lsort -unique $touched]
+puts "Route ECO: [llength $touched] nets of the new cells, $ripped nets lose their wires and keep their guides"
 # The final stage's session has no routing settings, so the router's own
 # arguments are given here as the route stage gives them.
 set drc_report $::env(REPORTS_DIR)/6_1_route_eco_drc.rpt
@@ -212,11 +211,11 @@ close $stream
 if {$violations > 0} {
   utl::error FLW 945 "Route ECO: $violations routing violations remain (6_1_route_eco_drc.rpt)."
 }
-filler_placement $::env(FILL_CELLS)
+filler_placement $fill_masters
 check_placement
 global_connect
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 eco_extract $::env(RESULTS_DIR)/6_1_fill.odb
-puts "Route ECO end: $inserted delay cells, [llength $touched] nets routed again,\
+puts "Route ECO end: $inserted delay cells, every net routed again,\
   setup [eco_worst max slow] ps at slow, hold [eco_worst min fast] ps at fast"

@@ -60,6 +60,7 @@ r47    GDS, sign-off  67,180        +10.2     0           +8.6      0          0
 r48    GDS, sign-off  76,487        +25.4     0           +10.9     0          0      14,715  r47_clean_runs_views_miss.rst
 r49    GDS, sign-off  67,180        +10.2     0           +8.6      0          0      12,481  r49_release_three_lane.rst
 r50    GDS, sign-off  76,487        +25.4     0           +10.9     0          0      14,715  r50_release_four_lane.rst
+r51    fill stage     --            --        --          +4.9      --         0      --      r51_route_eco_full_reroute.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -187,6 +188,9 @@ r49 and r50 are the clean ``make signoff`` and ``make spmv4-signoff`` of
 f117340, tag ``v1.2``, each followed by ``signoff run --release`` on its
 build; they equal r47 and r48 in every recorded figure, and their areas are
 the sign-off command's.
+r51 is the route ECO trial after release 1.2 on r44's routed database, with
+every net routed again; its hold is the flow's own (16 ps uncertainty), and
+its DRC column the router's count.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

@@ -59,7 +59,8 @@ routed again with the flow below, and their views were made anew.
   `shift` views by 0.48 ps (r47), fixed in f117340.
 - Route ECO (3885ff3): where the routed database misses the flow's hold, it
   also routes again the nets of every cell beside a new cell, and the fill
-  stage fails unless its route ends clean (see the open items).
+  stage fails unless its route ends clean. After the release it routes the
+  whole block again instead (r51; see the open items).
 - `make release-match` names release 1.1 by its commit, 3e6750d, since a
   clone need not carry the tags.
 
@@ -269,22 +270,25 @@ which every clean run since equals. Item by item:
   1.78% at worst (limit 2.5%); the sign-off figures are 0.57% and 0.58%.
 - Input hold buffers (E1): kept; the integration notes give them as the
   cost of the 0 ps minimum input delay.
-- Route ECO with cells to place: open (below).
+- Route ECO with cells to place: done after the release (r51, below), with
+  the release builds shown unchanged by it.
 - Review rows E1 to E5: in `doc/design_review.rst`.
 - Release by commit: `make release-match` names release 1.1 by 3e6750d,
   and this README names each release's commit.
 
 Open items:
 
-- The post-route hold ECO (`flow/route_eco.tcl`) is not shown to end clean
-  where it has cells to place. In r46 (three cells from a trial miss on
-  r44's routed database) its route, with the neighbours' nets ripped
-  within 2 um, stood at 325 M1 and M2 spacing violations after its first
-  passes and was stopped; in r36 it left 344 and stopped on a pin without an
-  access point (DRT-1231). The fill stage fails (FLW-945) unless its route
-  ends clean, so a build that misses the flow's hold after routing stops
-  there. Neither release run needs it (the flow's own hold at FF is +0.5 ps
-  and +2.9 ps against its 16 ps, r49 and r50).
+- The post-route hold ECO (`flow/route_eco.tcl`) of release 1.2 did not
+  route clean where it had cells to place (r46: 325 M1 and M2 spacing
+  violations with the neighbours' nets ripped; r36: DRT-1231). Since
+  release 1.2 it takes the wires off every signal net and routes the block
+  again along the incremental global route's guides: in r51, with three
+  delay cells on r44's database, the route ended with no violation in 47
+  min on ten threads, and the flow's hold rose from 0.5 to 4.9 ps for 7 ps
+  of the flow's setup (-41.0 to -48.0 ps before the swap ECO). The trial
+  ran no sign-off on its database, so what the full reroute costs at
+  sign-off is not known. The change leaves the release builds as they are:
+  with no miss the ECO returns before any changed line (r51).
 - Hold buffers rose from 4,055 to 7,744 (three lanes) and from 3,267 to
   7,338 (four lanes), three quarters of the rise on scan shift links, which
   are repaired at the tree against 24 ps. No scan reorder against it was
@@ -438,8 +442,8 @@ fails if any failed.
 
 The last flow stage, `make finish`, first runs the post-route hold ECO
 (`flow/route_eco.tcl`) in the fill stage: where the routed database misses the
-flow's own hold, it adds delay cells and routes their nets again (see the
-open items). It then runs the swap ECO
+flow's own hold, it adds delay cells and routes the block again along its
+global route guides (r51; see the open items). It then runs the swap ECO
 (`flow/eco_vt.tcl`), which chooses cell swaps on the filled database in a
 session of its own and writes them to `6_0_eco_swaps.txt`, and then the
 final report, which applies that list before it writes the final database,

@@ -185,6 +185,35 @@ hold-classes:
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_classes.tcl ODB_FILE=$(RESULTS)/$(CHECK_ODB) \
 		RUN_LOG_NAME_STEM=6_7_hold_classes
 
+# Power at the workload by group, with the clock split into tree cells, clock
+# wires and sink clock pins, and the register banks by their clock-pin power.
+# It reads the sign-off run's copy of the routed database, its typical SPEF
+# and its workload activity, or with POWER_SPEF empty a database of the flow
+# with placement parasitics, for trials of the clock tree.
+POWER_DIR = $(CHECKS_DIR)/power
+SIGNOFF_OUT = $(CURDIR)/$(BUILD_DIR)/signoff/full
+POWER_ODB = $(SIGNOFF_OUT)/layout/final.odb
+POWER_SPEF = $(SIGNOFF_OUT)/parasitics/TT.spef
+POWER_ACTIVITY = $(SIGNOFF_OUT)/activity/activity.tcl
+POWER_LIBS = $(foreach vt,RVT LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_TT_nldm_2*)) \
+	$(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram7_256x32.lib
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(POWER_DIR)
+	cd $(POWER_DIR) && env POWER_LIBS="$(POWER_LIBS)" ODB_FILE=$(POWER_ODB) \
+		POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+		POWER_BANKS=$(POWER_DIR)/banks.tsv FLOW_DIR=$(CURDIR)/flow PROJECT_DIR=$(CURDIR) BUGLE_PREFIX='$(PREFIX)' \
+		openroad -no_splash -no_init -threads 1 -exit $(CURDIR)/flow/power_breakdown.tcl \
+		> $(POWER_DIR)/power_breakdown.log 2>&1; \
+	status=$$?; grep -v '^\[' $(POWER_DIR)/power_breakdown.log | tail -40; exit $$status
+# How often each RTL register bank changes value in the testbench's workload
+# run, and the load enable that it has, from a simulation with the bank values
+# dumped.
+DESIGN_JSON = $(if $(filter bugle_spmv4,$(DESIGN)),designs/bugle_spmv4.json,design.json)
+.PHONY: bank-activity
+bank-activity:
+	python3 flow/bank_activity.py --design $(DESIGN_JSON) --out $(POWER_DIR)/banks_rtl.tsv \
+		--work $(CURDIR)/$(BUILD_DIR)/bank_activity
 # The final report's static IR analysis again on 6_final.odb, with each rail's
 # node voltages written out and the worst node and the cells around it named.
 # It fails where a rail drops more than 2.5%.
@@ -244,6 +273,7 @@ four-state:
 		--prefix '$(PREFIX)'
 
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PICTURE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
 	$(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram7_256x32.lef
 

@@ -61,6 +61,7 @@ r48    GDS, sign-off  76,487        +25.4     0           +10.9     0          0
 r49    GDS, sign-off  67,180        +10.2     0           +8.6      0          0      12,481  r49_release_three_lane.rst
 r50    GDS, sign-off  76,487        +25.4     0           +10.9     0          0      14,715  r50_release_four_lane.rst
 r51    fill stage     --            --        --          +4.9      --         0      --      r51_route_eco_full_reroute.rst
+r52    analysis       --            --        --          --        --         --     --      r52_power_breakdown.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -196,3 +197,8 @@ The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits
 beside the clone. Its function checks and placement otherwise passed. It was
 not run again.
+
+r52 splits the power of the release 1.2 builds (r49, r50) at the workload by
+group, splits the clock into tree cells, clock wires and sink clock pins, and
+lists the register banks by clock-pin power with how often each changes and
+how often its enable is low. It is the baseline of release 1.3.

@@ -214,6 +214,15 @@ DESIGN_JSON = $(if $(filter bugle_spmv4,$(DESIGN)),designs/bugle_spmv4.json,desi
 bank-activity:
 	python3 flow/bank_activity.py --design $(DESIGN_JSON) --out $(POWER_DIR)/banks_rtl.tsv \
 		--work $(CURDIR)/$(BUILD_DIR)/bank_activity
+# Hold lost by each endpoint between each repair stage (the tree and global
+# route, whose hooks write their slack at the fast corner) and the routed
+# database with its SPEF, by class, to set each class's repair margin.
+.PHONY: hold-loss
+hold-loss:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_slack_final.tcl CORNERS=fast ODB_FILE=$(RESULTS)/6_final.odb \
+		SPEF_FILE=$(RESULTS)/6_final.spef RUN_LOG_NAME_STEM=6_7_hold_slack
+	python3 flow/hold_loss.py $(REPORTS)/6_final_hold_slack.tsv cts=$(REPORTS)/4_1_cts_hold_slack.tsv \
+		grt=$(REPORTS)/5_1_grt_hold_slack.tsv
 # The final report's static IR analysis again on 6_final.odb, with each rail's
 # node voltages written out and the worst node and the cells around it named.
 # It fails where a rail drops more than 2.5%.

@@ -11,6 +11,12 @@ source $::env(PROJECT_DIR)/constraints/bugle_spmv.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""} {
   read_spef $::env(SPEF_FILE)
+} elseif {[info exists ::env(CLOCK_GLOBAL_ROUTE)] && $::env(CLOCK_GLOBAL_ROUTE)} {
+  # A tree before routing, timed on its global route with the flow's layers,
+  # which places clock wires on M4 to M7 as routing will.
+  source $::env(FASTROUTE_TCL)
+  global_route
+  estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
 }

@@ -17,7 +17,9 @@ case from the requirements, the specification and the reference model. W1
 to W7 come from the findings of the four-lane first pass, worked on the RTL,
 the specification, the scripts and run records r25 to r30 only. E1 to E5
 come from a review of the plan for release 1.2 (hand-off for integration),
-by a reviewer who had only the requirements and the plan. The
+by a reviewer who had only the requirements and the plan. P1 to P4 come from
+a review of the plan for release 1.3 (power and area recovery), which had
+the requirements and the whole plan. The
 column "covered by" names a
 testbench run (``+test=NAME``) or a flow run; the status of each run is in the
 README.
@@ -541,3 +543,49 @@ README.
      - The views check in ``func`` and ``shift`` at SS and FF in r49 and
        r50; in r47 it failed in ``shift`` at SS on two ``scan_out`` pins by
        up to 0.48 ps, fixed in the views writer (r47's record).
+   * - P1
+     - major
+     - The window and skid registers (about 768 flops) load on one cycle in
+       two or three at the workload, so a power report names them for
+       gating. Their enable is the pointer loop's carry. Behind a clock gate
+       the loop would be captured at the gate's clock pin, which leads the
+       flops by the gate and a leaf level (about 50 to 70 ps at SS), against
+       +9.4 ps on the loop at the tree.
+     - The pointer loop's window and skid registers and the accumulator
+       loop's registers keep their load enables. A new gate's enable must
+       meet setup at the gate's clock pin in the placed run.
+     - Setup before the swap ECO, with the worst path through any new
+       gate's enable, in each release 1.3 run.
+   * - P2
+     - major
+     - The SLVT share is a ratio of counts. Halving the shift hold buffers
+       takes about 2,270 LVT cells out of 67,180, so 7,524 SLVT cells would
+       read 11.59% against 11.2% with no SLVT cell added (four lanes 11.82%
+       against 11.5%).
+     - The number of SLVT cells (7,524 at three lanes, 8,796 at four) and the
+       leakage at TT stay at or below release 1.2's, and the share is
+       reported beside them.
+     - SLVT count and leakage in the figure table of each release 1.3 run.
+   * - P3
+     - major
+     - A gated register bank changes from a load enable to a gated clock, so
+       a comparison of the three-lane netlist with release 1.2's fails by
+       construction and would rule out the main power lever.
+     - A gating change is shown by the testbench, coverage, mutants and
+       sign-off's equivalence of RTL against netlist. Release 1.3's netlist
+       becomes the baseline for later shared changes.
+     - Bench, coverage and mutants at both lane counts, and ``equiv`` in
+       both release 1.3 runs.
+   * - P4
+     - minor
+     - The repair margins were measured with BUFx12 leaves, 12-sink clusters
+       and placement-ordered chains (5.4 ps lost at three lanes, 3.1 ps at
+       four). A margin of 3.1 ps set from them, under weaker leaves that add
+       3 ps of loss, leaves about 2,000 links near 3 ps after routing, and
+       the route ECO has thousands of cells to place.
+     - The tree, gates and chain order are settled first. The loss is then
+       measured per endpoint and class on a run of that tree
+       (``make hold-loss``), the largest of each class sets its margin, and
+       a second run confirms it. The 8 ps stays until then.
+     - The loss table by class in the first run of the settled tree, and
+       hold at FF in both modes in the confirming run.

@@ -23,10 +23,17 @@ export BUGLE_WEST_WIDTH = 30.0
 export BUGLE_RING_COLUMN = 0
 # Whether the pointer copies are placed beside the window column
 # (flow/bit_slice.tcl).
-export BUGLE_POINTER_COLUMN = 0
+export BUGLE_POINTER_COLUMN = 1
+# Whether each pointer copy is clocked from the leaf of its window endpoints
+# after the clock tree (flow/pointer_clocks.tcl).
+export BUGLE_POINTER_CLOCK = 1
 # Whether each clock gate's flops follow each other on their scan chain
 # (flow/scan_stitch.tcl).
 export BUGLE_SCAN_BY_GATE = 0
+# Whether the chains keep the order of their stitch at placement ("placed") or
+# are stitched again after the clock tree, clock leaf by clock leaf ("leaf",
+# flow/scan_order.tcl).
+export BUGLE_SCAN_ORDER = leaf
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 
 # MACROS
@@ -113,11 +120,23 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_post.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-# The stock 50 um cluster diameter let one leaf span lane 0's multiplier and the
-# aligner (r09, 62 ps of slew at the typical corner).
-export CTS_CLUSTER_SIZE = 12
-export CTS_CLUSTER_DIAMETER = 30
+# The tree is sized for power. Its BUFx12 cells drew 4.2 mW of internal power
+# at three lanes (r52), where BUFx6f leaves of up to 20 sinks and BUFx8 and
+# BUFx12 above them draw 1.5 mW (r53). The stock 50 um cluster diameter let
+# one leaf span lane 0's multiplier and the aligner (r09, 62 ps of slew at
+# the typical corner), and 40 um put the xld_ capture registers 65 ps from
+# the mean arrival (r53), so clusters stay within 30 um. The arguments stand
+# in full, since CTS_ARGS replaces the flow's own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
+                  -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
+                  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+# Largest clock slew in ps at the slow corner, on the tree's global route,
+# that a leaf driver may give its sinks before flow/clock_leaves.tcl sizes it
+# up. On release 1.2's tree the global route read 63.0 ps at SS where the
+# routed tree gave 59.0 ps, and 47.5 ps at the typical corner (r49, r53),
+# against the 60 ps limit at typical.
+export BUGLE_LEAF_SLEW = 68
 
 # ROUTING
 export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl

@@ -31,6 +31,11 @@ namespace eval bugle {
     return [microns [[ord::get_db_block] getCoreArea]]
   }
 
+  # Whether a flop is the first stage of a synchroniser.
+  proc is_first_sync_stage {inst} {
+    return [regexp {/stage_q\[0\]} [string map {\\ {}} [$inst getName]]]
+  }
+
   proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
     set scale [[ord::get_db_block] getDbUnitsPerMicron]

@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/geometry.tcl
+
 namespace eval bugle {
   # The clock port behind a clock pin's net, through clock gates and buffers.
   proc clock_port {net} {
@@ -110,10 +112,6 @@ namespace eval bugle {
       return ""
     }
     return [$net getName]
-  }
-
-  proc is_first_sync_stage {inst} {
-    return [regexp {/stage_q\[0\]} [string map {\\ {}} [$inst getName]]]
   }
 }
 

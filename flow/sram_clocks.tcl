@@ -17,10 +17,12 @@ namespace eval bugle {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the leaf net of the nearest ungated register of its
-# own clock, which stands in its lane's channel beside it, and no two SRAMs
-# share a leaf. In r17 both SRAMs of lane 0 joined one leaf of 12 registers,
-# and that leaf's slew passed the limit at TT; lane 1's shared one too.
+# Each SRAM clock pin joins the ungated register leaf of its own clock whose
+# driver stands nearest to it, and no two SRAMs share a leaf. With leaves of
+# up to 20 sinks, the leaf of the nearest register was driven from up to 30
+# um away and its SRAM pin saw 66.6 ps of clock slew at the typical corner
+# on its global route (r53). In r17 both SRAMs of lane 0 joined one leaf of
+# 12 registers, and that leaf's slew passed the limit at TT.
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -40,7 +42,7 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  lassign [$inst getLocation] x y
+  lassign [[$driver getInst] getLocation] x y
   lappend leaves [list $x $y $net]
 }
 set used_leaves {}
@@ -65,8 +67,27 @@ foreach entry $::sram_clock_pins {
   if {$best eq ""} {
     utl::error FLW 923 "No register leaf of $root_name near SRAM [[$pin getInst] getName]."
   }
-  $pin connect $best
   lappend used_leaves [$best getName]
-  utl::info FLW 924 "[[$pin getInst] getName] clocked from [$best getName],\
-    [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away."
+
+  # OWN LEAF DRIVER
+  # The SRAM pin stands in its channel, up to 23 um from the nearest leaf
+  # driver, and on a shared BUFx6f leaf its long branch read 98 ps of clock
+  # slew at SS on the global route (r53). Each SRAM therefore gets its own
+  # driver beside its pin, a sibling of the chosen leaf's driver on the same
+  # parent net, so it keeps the leaf's number of tree levels.
+  set leaf_driver [[$best getFirstOutput] getInst]
+  set parent [[$leaf_driver findITerm A] getNet]
+  set index [llength $used_leaves]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] "sram_clock_buffer_$index"]
+  set branch [odb::dbNet_create $block "sram_clock_$index"]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $branch
+  $pin connect $branch
+  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 924 "[[$pin getInst] getName] clocked from its own driver beside the SRAM on the parent of\
+    [$best getName], whose driver stands [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away."
 }
+global_connect
+detailed_placement

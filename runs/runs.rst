@@ -62,6 +62,7 @@ r49    GDS, sign-off  67,180        +10.2     0           +8.6      0          0
 r50    GDS, sign-off  76,487        +25.4     0           +10.9     0          0      14,715  r50_release_four_lane.rst
 r51    fill stage     --            --        --          +4.9      --         0      --      r51_route_eco_full_reroute.rst
 r52    analysis       --            --        --          --        --         --     --      r52_power_breakdown.rst
+r53    tree stage     --            +41.9     0           +7.2      --         --     --      r53_tree_and_chain_trials.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -202,3 +203,9 @@ r52 splits the power of the release 1.2 builds (r49, r50) at the workload by
 group, splits the clock into tree cells, clock wires and sink clock pins, and
 lists the register banks by clock-pin power with how often each changes and
 how often its enable is low. It is the baseline of release 1.3.
+
+r53 takes the release 1.2 placements through the tree stage again with
+BUFx6f leaves, chains stitched by clock leaf, the pointer copies' column and
+clocks, leaf sizing and an own clock driver for each SRAM, and judges them by
+power, hold buffers, setup and the clock figures on the tree's global route.
+Its row gives the three-lane trial t13 at the tree stage.

@@ -239,6 +239,16 @@ typical-only SRAM views and are estimates.
 
 ## What is closed and what is open
 
+**Release 1.3 in progress.** From commit "Flow for release 1.3" on, the flow
+on the main branch is no longer release 1.2's: BUFx6f clock leaves with
+clusters of up to 20 sinks, an own clock driver beside each SRAM, leaf
+sizing on the tree's global route, scan chains stitched again by clock leaf
+after the tree, the three-lane pointer copies as columns beside the window
+and clocked from their window's leaves. The tree-stage trials are in r52 (the
+power of release 1.2 by group) and r53. Neither macro has been signed off
+with this flow yet, so both stand as released at tag `v1.2` (f117340), which
+builds from its own checkout, and the figures below are release 1.2's.
+
 Closed for both macros: the specification, model, cases and RTL of every unit
 (with the duplicate registers taken out, e9c57b9); the testbench, with
 coverage of 100% of lines and branches at both lane counts and mutants 29 of

@@ -669,10 +669,11 @@ entry, and the tree builder balances their branches with the rest.
 
 Each pointer copy's five flops are placed as a short column beside beat 0 of
 the window, at the middle of the rows of the column group that the copy
-advances, and after the tree they join the leaf net that clocks most of that
-copy's worst window endpoints (``flow/pointer_clocks.tcl``). The loop's launch
-and capture clocks then share the tree down to that leaf, in place of its
-second level.
+advances, and after the tree they join the earliest of the leaf nets that
+clock that copy's worst window endpoints (``flow/pointer_clocks.tcl``). The
+loop's launch and capture clocks then share the tree down to that leaf for
+some of its endpoints, and the copy launches no later than the window flops
+of any of those leaves.
 
 Port budgets count from the mean clock arrival over all the registers of each
 clock (the reference is the register nearest that mean), so the constraints

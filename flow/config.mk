@@ -94,6 +94,13 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
+# Repair splits every net of more than 40 loads, as at four lanes. Before the
+# swap ECO of r49 the pointer loop's worst path ran through an INVx4 with 34
+# loads and BUFx10s with 72 and 56, whose routed wires took 55, 79 and 25 ps
+# of its 188 ps of wire delay, with up to 240 ps of slew at their far pins
+# (r56).
+export BUGLE_MAX_FANOUT = 40
+
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/band_release.tcl

@@ -4,8 +4,9 @@
 # flops and the window flops they feed shared only the second level (16 ps of
 # reconvergence credit) and the pointer clock arrived 7 ps late, and in r32
 # the launch clock arrived 45 ps after the capture clock. Each copy's five
-# flops therefore join the leaf net that clocks most of the copy's worst
-# window endpoints, which gives the loop a common clock path down to the leaf.
+# flops therefore join a leaf net that clocks some of the copy's worst
+# window endpoints, which gives the loop a common clock path down to that
+# leaf.
 set block [ord::get_db_block]
 set prefix $::env(BUGLE_PREFIX)
 set pointer_flops {}
@@ -43,7 +44,29 @@ for {set copy 0} {$copy < $copies} {incr copy} {
   if {[dict size $votes] == 0} {
     utl::error FLW 982 "Pointer copy $copy reaches no window flop."
   }
-  set leaf_name [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  # The copy joins the earliest of those leaves. On r54's routed database the
+  # copy on its most common window leaf still launched 292.9 ps late into a
+  # window flop clocked 249.3 ps early, and the hold from the pointer flops
+  # into the window was above 100 ps at FF in r24.
+  set leaf_name ""
+  set earliest 1e9
+  foreach name [dict keys $votes] {
+    set net [$block findNet $name]
+    set sum 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      set pin [get_pins [string map {\\ {}} [[$iterm getInst] getName]]/CLK]
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+    if {$count && $sum / $count < $earliest} {
+      set earliest [expr {$sum / $count}]
+      set leaf_name $name
+    }
+  }
   set leaf [$block findNet $leaf_name]
 
   foreach flop $members {
@@ -52,5 +75,5 @@ for {set copy 0} {$copy < $copies} {incr copy} {
     $clock_pin connect $leaf
   }
   utl::info FLW 983 "Pointer copy $copy clocked from $leaf_name ([dict get $votes $leaf_name] of\
-    [tcl::mathop::+ {*}[dict values $votes]] worst window endpoints)."
+    [tcl::mathop::+ {*}[dict values $votes]] worst window endpoints, [format %.1f $earliest] ps)."
 }

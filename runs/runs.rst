@@ -63,6 +63,9 @@ r50    GDS, sign-off  76,487        +25.4     0           +10.9     0          0
 r51    fill stage     --            --        --          +4.9      --         0      --      r51_route_eco_full_reroute.rst
 r52    analysis       --            --        --          --        --         --     --      r52_power_breakdown.rst
 r53    tree stage     --            +41.9     0           +7.2      --         --     --      r53_tree_and_chain_trials.rst
+r54    GDS, sign-off  64,097        +24.9     0           +9.0      0          0      12,152  r54_three_lane_settled_tree.rst
+r55    detailed route --            +18.9     --          -1.2      0          0      --      r55_four_lane_settled_tree.rst
+r56    analysis       --            -31.4     --          --        --         --     --      r56_pointer_loop_routed.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -209,3 +212,11 @@ BUFx6f leaves, chains stitched by clock leaf, the pointer copies' column and
 clocks, leaf sizing and an own clock driver for each SRAM, and judges them by
 power, hold buffers, setup and the clock figures on the tree's global route.
 Its row gives the three-lane trial t13 at the tree stage.
+
+r54 and r55 are the first routed runs of the release 1.3 tree (4a33bd5).
+r54 passed every project check and every sign-off check but ``rebuilt`` and
+``record``, whose committed views and figures are release 1.2's. r55's row
+gives the flow's own figures of its routed database before the fill stage's
+route ECO, which the end of the session stopped. r56 reads the pointer loop
+before the swap ECO on r49 and r54, and its row gives r54's figure; its
+trial t14 reached global route only.

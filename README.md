@@ -239,15 +239,35 @@ typical-only SRAM views and are estimates.
 
 ## What is closed and what is open
 
-**Release 1.3 in progress.** From commit "Flow for release 1.3" on, the flow
-on the main branch is no longer release 1.2's: BUFx6f clock leaves with
-clusters of up to 20 sinks, an own clock driver beside each SRAM, leaf
-sizing on the tree's global route, scan chains stitched again by clock leaf
-after the tree, the three-lane pointer copies as columns beside the window
-and clocked from their window's leaves. The tree-stage trials are in r52 (the
-power of release 1.2 by group) and r53. Neither macro has been signed off
-with this flow yet, so both stand as released at tag `v1.2` (f117340), which
-builds from its own checkout, and the figures below are release 1.2's.
+**Release 1.3 in progress.** From commit 4a33bd5 on, the flow on the main
+branch is no longer release 1.2's, and neither macro is signed off with it:
+both stand as released at tag `v1.2` (f117340), which builds from its own
+checkout, and the release tables below are release 1.2's. `signoff/pending`
+lists the two sign-off items that the new flow leaves open in each macro
+(the committed views and recorded figures, both release 1.2's). The work so
+far, record by record:
+
+- r52: the power of release 1.2 by group, with the clock split and the
+  register banks (standard cells 27.87 and 29.42 mW, of which the BUFx12
+  tree cells 4.2 and 4.7 mW).
+- r53: tree-stage trials of BUFx6f leaves of up to 20 sinks, scan chains
+  stitched again by clock leaf, leaf sizing on the tree's global route, an
+  own clock driver beside each SRAM and the three-lane pointer copies as
+  columns clocked from their window's leaves.
+- r54, the three-lane macro on 4a33bd5, routed and signed off but for the
+  two pending items: standard-cell power 24.78 mW (-11.1%), hold buffers
+  4,958 (shift links 1,853, against 4,539), setup +24.9 ps at sign-off and
+  -31.4 ps before the swap ECO, hold +9.0 ps at FF in both modes, SLVT cells
+  7,573 (49 more than release 1.2), port registers 45.3 ps from the mean
+  against the 50 ps limit, and the hold lost by each class between repair
+  and extraction.
+- r55, the four-lane macro on 4a33bd5: routed, +18.9 ps of setup before the
+  swap ECO and 1,627 shift-link hold buffers; stopped in its route ECO before
+  sign-off.
+- r56: the three-lane loop before the swap ECO, and trial t14 (fanout limit
+  of 40 at three lanes, pointer copies on the earliest leaf of their window
+  endpoints), which is in the flow since the commit of r54's record and
+  read +12.4 ps at global route against -7.1 ps. It has not been routed.
 
 Closed for both macros: the specification, model, cases and RTL of every unit
 (with the duplicate registers taken out, e9c57b9); the testbench, with

@@ -438,8 +438,9 @@ four lanes against their generator, the four-state Icarus simulation of the
 RTL of both macros, `signoff run signoff/NAME.toml --only
 lock,design,bench,mutants,coverage` for both, and for both the flow through
 global placement, `signoff run --early` on the placed database and the
-floorplan, scan and bit-slice checks. CI passed in 12 min 23 s on the
-landing of 1d057a3 (release 1.2's flow and checks, before the views fix of
+floorplan, scan and bit-slice checks. `make ci` passed in 11 min 22 s on
+b08d4b1, with the release 1.3 flow, beside a detailed route on this
+machine. CI passed in 12 min 23 s on the landing of 1d057a3 (release 1.2's flow and checks, before the views fix of
 f117340, which CI does not reach), and `.ci/run` passed from a clean clone of
 2060231 with an empty `HOME` (its time was not recorded); release 1.1's
 clean clone of 1bd9da2 took 12 min 9 s.

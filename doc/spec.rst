@@ -655,25 +655,13 @@ corner, under the 3% limit.
 Clocking
 --------
 
-``clk`` and ``ring_clk`` each have their own tree, with BUFx6f leaves of up
-to 20 sinks within 30 um and BUFx8 and BUFx12 buffers above them, sized
-against M5 wire. After the tree, the tree is routed globally, and each leaf
-driver whose sinks see more than 68 ps of clock slew at SS on that route is
-sized up (``flow/clock_leaves.tcl``), so that the clock slew stays under the
-60 ps limit at the typical corner once routed. The SRAM clock pins are
-taken off the clock net before the tree is built and each is joined
-afterwards to the ungated register leaf whose driver stands nearest to it,
-because the tree builder would otherwise give the macros a tree of their
-own, clocked well ahead of the registers that feed them. Clock gates are ICG cells, one for each result FIFO
+``clk`` and ``ring_clk`` each have their own tree of BUFx12 buffers, sized
+against M5 wire. The SRAM clock pins are taken off the clock net before the
+tree is built and each is joined to the leaf net of the nearest ungated
+register of its lane's channel afterwards, because the tree builder would
+otherwise give the macros a tree of their own, clocked well ahead of the
+registers that feed them. Clock gates are ICG cells, one for each result FIFO
 entry, and the tree builder balances their branches with the rest.
-
-Each pointer copy's five flops are placed as a short column beside beat 0 of
-the window, at the middle of the rows of the column group that the copy
-advances, and after the tree they join the earliest of the leaf nets that
-clock that copy's worst window endpoints (``flow/pointer_clocks.tcl``). The
-loop's launch and capture clocks then share the tree down to that leaf for
-some of its endpoints, and the copy launches no later than the window flops
-of any of those leaves.
 
 Port budgets count from the mean clock arrival over all the registers of each
 clock (the reference is the register nearest that mean), so the constraints
@@ -1006,11 +994,5 @@ arrives up to about 25 ps after the ungated registers at FF. In
 ``bugle_spmv4`` the flip-flops behind one gate follow each other on their
 chain, in rows from the first of them in the chain's own order, so a chain
 crosses from one clock branch to another only where it enters an entry. On
-the global placement of r30 this leaves 46 such links in place of 863. From
-release 1.3 both macros stitch their chains again once the tree is built
-(``flow/scan_order.tcl``). Each chain keeps its flops and its ports, and takes
-its flops clock leaf by clock leaf, with the leaves in the order in which the
-placed chain first reached them and each run of four neighbouring leaves in
-falling clock latency. Within a leaf the chain goes to the nearest flop not
-yet taken. A link within one leaf needs almost no hold repair, and a link
-between leaves then mostly launches later than it captures.
+the global placement of r30 this leaves 46 such links in place of 863. The
+three-lane macro keeps the chain order of release 1.0.

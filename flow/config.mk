@@ -23,17 +23,17 @@ export BUGLE_WEST_WIDTH = 30.0
 export BUGLE_RING_COLUMN = 0
 # Whether the pointer copies are placed beside the window column
 # (flow/bit_slice.tcl).
-export BUGLE_POINTER_COLUMN = 1
+export BUGLE_POINTER_COLUMN = 0
 # Whether each pointer copy is clocked from the leaf of its window endpoints
 # after the clock tree (flow/pointer_clocks.tcl).
-export BUGLE_POINTER_CLOCK = 1
+export BUGLE_POINTER_CLOCK = 0
 # Whether each clock gate's flops follow each other on their scan chain
 # (flow/scan_stitch.tcl).
 export BUGLE_SCAN_BY_GATE = 0
 # Whether the chains keep the order of their stitch at placement ("placed") or
 # are stitched again after the clock tree, clock leaf by clock leaf ("leaf",
 # flow/scan_order.tcl).
-export BUGLE_SCAN_ORDER = leaf
+export BUGLE_SCAN_ORDER = placed
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 
 # MACROS
@@ -94,13 +94,6 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # PLACEMENT
-# Repair splits every net of more than 40 loads, as at four lanes. Before the
-# swap ECO of r49 the pointer loop's worst path ran through an INVx4 with 34
-# loads and BUFx10s with 72 and 56, whose routed wires took 55, 79 and 25 ps
-# of its 188 ps of wire delay, with up to 240 ps of slew at their far pins
-# (r56).
-export BUGLE_MAX_FANOUT = 40
-
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/band_release.tcl
@@ -127,23 +120,18 @@ export PRE_CTS_TCL = $(FLOW_DIR)/clock_pre.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/clock_post.tcl
 export FLOW_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-# The tree is sized for power. Its BUFx12 cells drew 4.2 mW of internal power
-# at three lanes (r52), where BUFx6f leaves of up to 20 sinks and BUFx8 and
-# BUFx12 above them draw 1.5 mW (r53). The stock 50 um cluster diameter let
-# one leaf span lane 0's multiplier and the aligner (r09, 62 ps of slew at
-# the typical corner), and 40 um put the xld_ capture registers 65 ps from
-# the mean arrival (r53), so clusters stay within 30 um. The arguments stand
-# in full, since CTS_ARGS replaces the flow's own.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -sink_clustering_size 20 -sink_clustering_max_diameter 30 \
-                  -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
-                  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-# Largest clock slew in ps at the slow corner, on the tree's global route,
-# that a leaf driver may give its sinks before flow/clock_leaves.tcl sizes it
-# up. On release 1.2's tree the global route read 63.0 ps at SS where the
-# routed tree gave 59.0 ps, and 47.5 ps at the typical corner (r49, r53),
-# against the 60 ps limit at typical.
-export BUGLE_LEAF_SLEW = 68
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# The stock 50 um cluster diameter let one leaf span lane 0's multiplier and the
+# aligner (r09, 62 ps of slew at the typical corner).
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 30
+# Each SRAM clock pin joins the leaf of its nearest register (0), or gets a
+# driver of its own beside the pin (1, flow/sram_clocks.tcl).
+export BUGLE_SRAM_DRIVER = 0
+# Largest clock slew in ps at the slow corner on the tree's global route that
+# a leaf driver may give before flow/clock_leaves.tcl sizes it up (empty: no
+# sizing).
+export BUGLE_LEAF_SLEW =
 
 # ROUTING
 export FASTROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
@@ -174,3 +162,10 @@ export POST_DENSITY_FILL_TCL = $(FLOW_DIR)/route_eco.tcl
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_rc.tcl
+
+# TREE AND CHAINS SIZED FOR POWER
+# make BUGLE_POWER_TREE=1 builds with the tree, chain order and pointer copies
+# of the power and area work (flow/power_tree.mk), which no release carries yet.
+ifeq ($(BUGLE_POWER_TREE),1)
+include $(FLOW_DIR)/power_tree.mk
+endif

@@ -17,12 +17,14 @@ namespace eval bugle {
 }
 
 # SRAMS ON THE REGISTER TREE
-# Each SRAM clock pin joins the ungated register leaf of its own clock whose
-# driver stands nearest to it, and no two SRAMs share a leaf. With leaves of
-# up to 20 sinks, the leaf of the nearest register was driven from up to 30
-# um away and its SRAM pin saw 66.6 ps of clock slew at the typical corner
-# on its global route (r53). In r17 both SRAMs of lane 0 joined one leaf of
-# 12 registers, and that leaf's slew passed the limit at TT.
+# Each SRAM clock pin joins the ungated register leaf of its own clock nearest
+# to it, and no two SRAMs share a leaf. In r17 both SRAMs of lane 0 joined one
+# leaf of 12 registers, and that leaf's slew passed the limit at TT. With a
+# driver of its own, the nearest leaf is the one whose driver stands nearest:
+# with leaves of up to 20 sinks, the leaf of the nearest register was driven
+# from up to 30 um away and its SRAM pin saw 66.6 ps of clock slew at the
+# typical corner on its global route (r53).
+set own_driver $::env(BUGLE_SRAM_DRIVER)
 set block [ord::get_db_block]
 set leaves {}
 foreach inst [$block getInsts] {
@@ -42,7 +44,11 @@ foreach inst [$block getInsts] {
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
     continue
   }
-  lassign [[$driver getInst] getLocation] x y
+  if {$own_driver} {
+    lassign [[$driver getInst] getLocation] x y
+  } else {
+    lassign [$inst getLocation] x y
+  }
   lappend leaves [list $x $y $net]
 }
 set used_leaves {}
@@ -68,6 +74,12 @@ foreach entry $::sram_clock_pins {
     utl::error FLW 923 "No register leaf of $root_name near SRAM [[$pin getInst] getName]."
   }
   lappend used_leaves [$best getName]
+  if {!$own_driver} {
+    $pin connect $best
+    utl::info FLW 924 "[[$pin getInst] getName] clocked from [$best getName],\
+      [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away."
+    continue
+  }
 
   # OWN LEAF DRIVER
   # The SRAM pin stands in its channel, up to 23 um from the nearest leaf
@@ -89,5 +101,7 @@ foreach entry $::sram_clock_pins {
   utl::info FLW 924 "[[$pin getInst] getName] clocked from its own driver beside the SRAM on the parent of\
     [$best getName], whose driver stands [format %.1f [expr {$best_distance / double([$block getDbUnitsPerMicron])}]] um away."
 }
-global_connect
-detailed_placement
+if {$own_driver} {
+  global_connect
+  detailed_placement
+}

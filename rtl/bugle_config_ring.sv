@@ -55,7 +55,11 @@ module bugle_config_ring (
   // RING DOMAIN: HANDSHAKE
   // Each completed round takes the core's snapshot, loads the next configuration word and
   // starts the next round, so both held words change only while the other side is not looking.
+  // The request and the acknowledge synchroniser both leave a ring reset at 0, so the first
+  // round ends at once without an answer from the core. snapshot_valid_q keeps the status
+  // word at zero until a round that the core answered has ended.
   logic round_done;
+  logic snapshot_valid_q;
 
   assign round_done = acknowledge_seen == request_q;
 
@@ -64,10 +68,14 @@ module bugle_config_ring (
       request_q <= 1'b0;
       config_word_q <= CONFIG_RESET;
       status_q <= '0;
+      snapshot_valid_q <= 1'b0;
     end else if (round_done) begin
       request_q <= !request_q;
       config_word_q <= config_q;
-      status_q <= snapshot_q;
+      snapshot_valid_q <= 1'b1;
+      if (snapshot_valid_q) begin
+        status_q <= snapshot_q;
+      end
     end
   end
 

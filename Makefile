@@ -281,6 +281,48 @@ four-state:
 	python3 checks/four_state.py --root $(FOUR_STATE_ROOT) --out $(FOUR_STATE_DIR) --design $(DESIGN) \
 		--prefix '$(PREFIX)'
 
+# The bench's ring_status test from power-up values of all ones and from two random
+# starts, with its power-up capture on each ring edge from the 5th to the 9th after
+# ring_rst_n rises. The bench is built as the sign-off command builds it, with the
+# project's own models of the SRAMs and the clock gate.
+# About half of Verilator's random starts trip an RTL assertion on the first clk edge,
+# before the core reset is asserted, so the seeds are chosen. Each of them also leaves
+# the snapshot register at a value that a ring without snapshot_valid_q would show.
+RING_STATUS_DIR = $(CURDIR)/$(BUILD_DIR)/ring_status
+RING_STATUS_SEEDS = $(if $(filter bugle_spmv4,$(DESIGN)),30 107,82 100)
+RING_STATUS_ARGS = +test=ring_status +ring_ns=13.1 $(if $(filter bugle_spmv4,$(DESIGN)),+case_root=tests/cases/four_lanes)
+BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
+	print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_DEFINES = $(shell python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); \
+	print(" ".join(f"-D{k}={v}" for k, v in {**(d.get("defines") or {}), **(d["bench"].get("defines") or {})}.items()))')
+
+.PHONY: ring-status
+ring-status:
+	rm -rf $(RING_STATUS_DIR)
+	mkdir -p $(RING_STATUS_DIR)
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+		-Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(RING_STATUS_DIR)/obj --cc --main --exe \
+		--prefix Vbench --top-module bugle_spmv_tb -o bench --x-initial unique --x-assign unique \
+		--output-groups 4 --output-split-cfuncs 1000 $(BENCH_DEFINES) -I$(CURDIR)/tb -I$(CURDIR)/rtl -I$(CURDIR) \
+		tb/models/asap7_icg.v tb/models/fakeram.v $(BENCH_SOURCES) > $(RING_STATUS_DIR)/build.log 2>&1
+	make -s -C $(RING_STATUS_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+		> $(RING_STATUS_DIR)/compile.log 2>&1
+	status=0; \
+	for start in ones $(RING_STATUS_SEEDS); do \
+		if [ $$start = ones ]; then init=+verilator+rand+reset+1; \
+		else init="+verilator+rand+reset+2 +verilator+seed+$$start"; fi; \
+		for edge in 5 6 7 8 9; do \
+			log=$(RING_STATUS_DIR)/$${start}_edge$$edge.log; \
+			$(RING_STATUS_DIR)/obj/bench $$init $(RING_STATUS_ARGS) +capture_edge=$$edge +period_ns=1 > $$log 2>&1; \
+			if grep -v '^- \|^$$' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL\|%Error' $$log; then \
+				echo "PASS ring_status start $$start edge $$edge"; \
+			else \
+				echo "FAIL ring_status start $$start edge $$edge, see $$log"; status=1; \
+			fi; \
+		done; \
+	done; \
+	exit $$status
+
 LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
 LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 PICTURE_LEFS = $(LEF_DIR)/asap7_tech_1x_201209.lef $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -349,6 +391,7 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage \
 		--out $(BUILD_DIR)/signoff/function -j $(SIGNOFF_CORES)
+	$(MAKE) ring-status
 
 ci-flow:
 	$(MAKE) -j1 early

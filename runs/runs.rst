@@ -66,6 +66,7 @@ r53    tree stage     --            +41.9     0           +7.2      --         -
 r54    GDS, sign-off  64,097        +24.9     0           +9.0      0          0      12,152  r54_three_lane_settled_tree.rst
 r55    detailed route --            +18.9     --          -1.2      0          0      --      r55_four_lane_settled_tree.rst
 r56    analysis       --            -31.4     --          --        --         --     --      r56_pointer_loop_routed.rst
+r57    RTL bench      --            --        --          --        --         --     --      r57_ring_status_after_reset.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after

@@ -128,7 +128,10 @@ Configuration ring and scan
 
 The ring is a 112-bit shift register on ``ring_clk`` with capture, shift and
 update controls (specification, Configuration ring). It returns the error
-bits and the nonzero, row and block counts as one snapshot.
+bits and the nonzero, row and block counts as one snapshot. After a ring
+reset the status reads zero until the first snapshot taken after it has
+crossed, which a capture on the 9th ``ring_clk`` edge after ``ring_rst_n``
+rises is the first to read (interface note, Crossing times).
 
 The macro has eight scan chains, each on one clock. Chains 0 to 6 hold 1,400
 or 1,401 flip-flops on ``clk`` and chain 7 holds 223 on ``ring_clk``.
@@ -140,7 +143,8 @@ Timing at the boundary
 ----------------------
 
 Port budgets count from the mean clock arrival over all the registers of each
-clock; the port registers stand within 30 ps of that mean.
+clock, and the port registers must stand within 50 ps of that mean (the
+sign-off limit). Each release's figure is given in the README.
 The fabric's own launch and capture must fit the budgets below.
 
 ==========  ===========================  ==============================
@@ -542,9 +546,11 @@ Known limitations
 -----------------
 
 - The engine frames loads by ``xld_tlast``. A load whose ``xld_tlast`` is lost
-  merges with the next one, and every later block then runs one load behind,
-  with only the load-length bit set. The host must reset the core after a
-  load-length error that it did not expect.
+  merges with the next one into a load of 512 beats, which sets the
+  load-length bit and leaves the memory that it wrote invalid. The block that
+  asked for that load is discarded with the invalid-memory bit if it needs
+  that memory, and every later block runs one load behind. The host must
+  reset the core after a load-length error that it did not expect.
 - ``LANES`` can't be read on the ring. A stream encoded for four lanes sets
   the kind bit on every block that holds a group of four.
 

@@ -75,8 +75,10 @@ a ring update that sets ``clear``                The error bits are held at zero
 a ring capture against counting                  The capture returns the last complete
                                                  snapshot, taken between 4 ``ring_clk`` cycles
                                                  less 3 ``clk`` cycles and 6 ``ring_clk`` cycles
-                                                 before the capture edge. Its counters and error
-                                                 bits are from one core cycle.
+                                                 before the capture edge (from the 9th edge
+                                                 after a ring reset, see `Crossing times`_).
+                                                 Its counters and error bits are from one core
+                                                 cycle.
 an error bit set while ``clear`` is 1            The bit stays 0.
 result credits                                   A group that ends a row, or a close token that
                                                  ends one, waits at the aligner until the
@@ -85,11 +87,13 @@ result credits                                   A group that ends a row, or a c
 loads queued by blocks after a signature error   The blocks are discarded and their loads are
                                                  never taken. The beats wait on the port until
                                                  a core reset.
-a core reset during traffic                      Everything in flight is dropped. Every port is
-                                                 idle from the 3rd ``clk`` edge after ``rst_n``
-                                                 falls through the 5th edge after it rises,
-                                                 which is one cycle before the logic enters
-                                                 reset and one cycle after it leaves.
+a core reset during traffic                      Everything in flight is dropped. A port can
+                                                 still transfer on the 3rd ``clk`` edge after
+                                                 ``rst_n`` falls, and again from the 7th edge
+                                                 after ``rst_n`` rises (``mat_tready`` rises
+                                                 after the 6th). The port registers enter reset
+                                                 one cycle before the logic and leave one cycle
+                                                 after it.
 a ring reset during traffic                      The core runs on. The ring register and the
                                                  configuration register hold their reset values
                                                  (enable 1, clear 0) from the 4th ``ring_clk``
@@ -131,4 +135,9 @@ the update at the earliest and the 10th at the latest.
 
 A ring reset asserts the ring's logic reset on the 3rd ``ring_clk`` edge after
 ``ring_rst_n`` falls and releases it on the 4th edge after ``ring_rst_n`` rises,
-and the first round starts on the next edge.
+and the first round starts on the next edge. That round carries no snapshot,
+because the core has answered none since the reset, so the status word stays
+at zero until the second round starts on the 8th edge. A capture on the 5th to
+8th edge after ``ring_rst_n`` rises therefore reads the error bits and the
+three counts as zero, and the age bound above holds for captures from the 9th
+edge.

@@ -28,7 +28,9 @@ the index of the block's first row, and can ask for a new dictionary and a new
 x window before the block runs. Those are loaded from the 64-bit load stream
 (``xld_``), 256 beats each, and written to every lane's copy at once.
 
-The rest of the block is a sequence of groups. A nonzero group holds 1 to
+The rest of the block is a sequence of groups. A block may hold no group. Its
+loads are then still taken, and it is closed and counted as a block. A
+nonzero group holds 1 to
 ``LANES`` nonzeros, each a column delta and a value, and at most one
 end-of-row flag. A row-skip group advances the row index over empty rows. The
 engine takes one group a cycle, so it sustains ``LANES`` nonzeros a cycle,
@@ -67,7 +69,8 @@ Beats and bytes
 A beat is 32 bytes. Byte *i* of a beat is ``mat_tdata[8i+7:8i]``. A block
 starts at byte 0 of a beat. Groups follow the block header without gaps and
 may straddle beats. A first group byte of zero means that the rest of the beat
-is padding, and the next group starts at byte 0 of the next beat. The beat
+is padding and is ignored, and the next group starts at byte 0 of the next
+beat. The beat
 with ``mat_tlast`` is padded with zeros after the block's last group.
 
 Bits inside a group are numbered from bit 0 of its byte 0 upwards: bit *b* is
@@ -118,6 +121,7 @@ H1     2:0     nonzero group: count *n* of nonzeros, 1 to 4
 H1     3       nonzero group: reserved, zero
 H1     7:4     nonzero group: end-of-row flag of nonzero *k* in bit 4+*k*
 H2     7:0     nonzero group: delta width code of nonzero *k* in bits 2k+1:2k
+               (ignored for *k* >= *n*)
 H1,H2  15:0    row-skip group: count of empty rows, H1 least significant
 =====  ======  ================================================================
 
@@ -131,7 +135,7 @@ zeros to a whole byte, so
 
 The largest group is 19 bytes at three lanes and 24 bytes at four (see
 `Groups at four lanes`_), so a group always fits a beat, and one beat a cycle
-sustains one group a cycle. A row-skip group is 3 bytes long and adds its
+sustains one group a cycle. A row-skip group has an *L* of 3 and adds its
 count to the row index.
 
 Values
@@ -280,9 +284,13 @@ bit    name              set by
 7      invalid memory    a block that needs an invalid memory
 =====  ================  =========================================================
 
-A group that breaks several rules sets every bit that applies. A row-skip
-group with *L* other than 3 sets the kind bit, and with *L* outside 3 to 32 the
-length bit too. A zero byte at the start of a block's first beat is a signature
+A group that breaks several rules sets every bit that applies. The size test
+of the length bit applies to counts of 1 to 4. A row-skip group with *L* other
+than 3 sets the kind bit, and with *L* outside 3 to 32 the length bit too. It
+is taken as *L* bytes long, so it also sets the length bit when those bytes
+run past the end of the block's last beat. A group of kind 2 or 3 is
+checked on H0 alone, and so is a group whose header runs past the block's end.
+A zero byte at the start of a block's first beat is a signature
 error, not padding.
 
 Bits 0 to 3 and bit 7 are found in the aligner. The group that shows one is
@@ -352,6 +360,8 @@ bits       field               captured from
 111:80     block count         snapshot: block ends, discarded blocks included
 =========  ==================  ===============================================
 
+A ring reset sets bit 0 of the ring register and clears the rest.
+
 With enable at 0 the aligner takes no new block header. A block in progress
 runs to its end. An update that changes enable during a block therefore
 takes effect at the next block boundary. While clear is 1 the error bits are
@@ -369,6 +379,9 @@ Resets
 ``rst_n`` and ``ring_rst_n`` are asynchronous at the pins. Each is
 synchronised in its own domain by two flip-flops and then applied
 synchronously, because ASAP7 has no scan flip-flop with an asynchronous reset.
+The pin clears those two flip-flops directly, so a low pulse of 300 ps or
+longer on either pin gives a full reset of its domain at any phase of its
+clock.
 
 A port's ready or valid register enters reset one cycle before the logic
 behind it and leaves one cycle after, so no port takes or offers a transfer
@@ -387,7 +400,9 @@ block header with a good signature is a signature error (see `Errors`_).
 
 A ring reset alone returns the ring register and the configuration register to
 their reset values, and the core sees those values within a few ring cycles.
-The core keeps running, and the snapshot handshake restarts.
+The core keeps running, and the snapshot handshake restarts. The status word
+reads zero until the first snapshot that the core takes after the ring reset
+has crossed (interface note, Crossing times).
 
 The core's side of that handshake (its acknowledge register and the
 synchroniser of the ring's request) is outside the core reset. A core reset
@@ -446,6 +461,7 @@ serves three and four lanes.
 A row that is still open when the matrix source pauses holds up to four
 finished rows in the accumulator's loop, and each keeps its credit. With 40
 credits at least 36 remain for the FIFO, so the stall is never a deadlock.
+With no row open, a pause holds no finished row.
 
 Outline
 ~~~~~~~
@@ -462,8 +478,8 @@ Scan ports
 ~~~~~~~~~~
 
 Scan shift runs at 100 MHz. ``scan_in`` and ``scan_out`` take 40% of the shift
-period (4 ns) in and out against the mean clock arrival of their chain's
-clock, which leaves the chain's first and last flip-flop a full 2 ns for the
+period (4 ns) outside the block against the mean clock arrival of their
+chain's clock, which leaves the chain's first and last flip-flop 6 ns for the
 pin's wire and buffers.
 
 Floorplan

@@ -123,6 +123,46 @@ foreach name [lsort -unique $eco_clock_drivers] {
 }
 puts "ECO clock slew: [llength [lsort -unique $eco_clock_drivers]] leaf drivers over $eco_clock_slew ps at SS, $eco_clock_swaps to SLVT"
 
+# DATA SLEW
+# Each net with a load pin over 90% of the 320 ps transition limit at SS gets
+# the SLVT twin of its driver, which keeps the footprint, and the hold rounds
+# below leave that driver alone. Placement had put a NAND2x1 85 um from its ten
+# result FIFO loads, which read 335 ps at sign-off, and 299.8 ps with the
+# SLVT twin (r58).
+set ::eco_max_slew 288
+set eco_kept {}
+set eco_slew_drivers {}
+foreach net [get_nets -hierarchical *] {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set over 0
+  foreach pin $loads {
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $::eco_max_slew} {
+      set over 1
+      break
+    }
+  }
+  if {!$over} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    lappend eco_slew_drivers [get_full_name [get_cells -of_objects $driver]]
+  }
+}
+set eco_slew_swaps 0
+foreach name [lsort -unique $eco_slew_drivers] {
+  set inst [get_cells $name]
+  set twin [eco_twin [get_property $inst ref_name] L SL]
+  if {$twin ne ""} {
+    eco_replace $inst $twin
+    puts "ECO $name $twin"
+    incr eco_slew_swaps
+  }
+  lappend eco_kept $name
+}
+puts "ECO data slew: [llength [lsort -unique $eco_slew_drivers]] drivers with a load over $::eco_max_slew ps at SS,\
+  $eco_slew_swaps to SLVT"
+
 # SETUP
 set eco_faster 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
@@ -153,7 +193,6 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 # An SLVT cell goes back to LVT only where every setup path through it keeps the
 # setup margin, checked after the swap.
 set eco_slower 0
-set eco_kept {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set ends [find_timing_paths -path_delay min -scenes fast -slack_max $eco_hold_margin \
     -group_path_count 2000 -endpoint_path_count 1]
@@ -200,10 +239,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 set ::eco_hold_twins {BUFx2 HB2xp67 BUFx3 HB3xp67 BUFx4 HB4xp67}
 # A hold buffer drives far less than the buffer it replaces, so a swap stands
 # only if every pin of its output net stays within 90% of the Liberty's 320 ps
-# transition limit at SS; the 10% covers the gap between this session's
-# extraction and sign-off's. In r18 an unchecked swap left an SRAM write-data
-# net of lanes 0 and 1 at 399 ps.
-set ::eco_max_slew 288
+# transition limit at SS (eco_max_slew); the 10% covers the gap between this
+# session's extraction and sign-off's. In r18 an unchecked swap left an SRAM
+# write-data net of lanes 0 and 1 at 399 ps.
 set ::eco_enclosure {9 11}
 set ::eco_spacing 18
 
@@ -413,7 +451,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 puts "ECO end: setup [eco_worst max slow] ps at slow, hold [eco_worst min fast] ps at fast,\
-  $eco_clock_swaps clock drivers and $eco_faster cells to SLVT, $eco_slower to LVT, $eco_delayed hold buffers, SLVT [format %.1f [expr {100 * [eco_slvt_share]}]]%"
+  $eco_clock_swaps clock drivers, $eco_slew_swaps slew drivers and $eco_faster cells to SLVT, $eco_slower to LVT, $eco_delayed hold buffers, SLVT [format %.1f [expr {100 * [eco_slvt_share]}]]%"
 file delete $eco_spef
 
 # SWAP LIST

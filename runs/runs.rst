@@ -67,6 +67,7 @@ r54    GDS, sign-off  64,097        +24.9     0           +9.0      0          0
 r55    detailed route --            +18.9     --          -1.2      0          0      --      r55_four_lane_settled_tree.rst
 r56    analysis       --            -31.4     --          --        --         --     --      r56_pointer_loop_routed.rst
 r57    RTL bench      --            --        --          --        --         --     --      r57_ring_status_after_reset.rst
+r58    GDS, sign-off  66,997        +32.5     0           +9.3      0          0      12,468  r58_three_lane_ring_fix.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -197,6 +198,10 @@ the sign-off command's.
 r51 is the route ECO trial after release 1.2 on r44's routed database, with
 every net routed again; its hold is the flow's own (16 ps uncertainty), and
 its DRC column the router's count.
+r58 is ``make signoff`` of the three-lane macro at a954135 in a working
+checkout, whose ECO and final stages ran again with the swap ECO of 3b8e24e;
+its area is the sign-off command's, and the views and recorded figures of
+release 1.2.1 were written from it.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

@@ -3,20 +3,20 @@ bugle_spmv,bench_cycles,5364
 bugle_spmv,bench_lanes,3
 bugle_spmv,bench_nnz_per_kcycle,2998
 bugle_spmv,bench_xload_cycles,256
-bugle_spmv,cell_area_um2,9320.78
+bugle_spmv,cell_area_um2,9307.77
 bugle_spmv,core_area_um2,21767.8
 bugle_spmv,die_area_um2,23096.6
 bugle_spmv,excepted_endpoints,448
 bugle_spmv,exceptions,8
-bugle_spmv,hold_slack_ns,0.00856
+bugle_spmv,hold_slack_ns,0.009299
 bugle_spmv,max_delays_ns,1
 bugle_spmv,nnz_per_lane_kcycle,999.333
 bugle_spmv,period_ns,1
-bugle_spmv,power_mw,59.8427
-bugle_spmv,setup_slack_ns,0.010212
-bugle_spmv,synth_cells,60352
-bugle_spmv,timed_endpoints,41048
-bugle_spmv,wire_length_um,304647
+bugle_spmv,power_mw,59.8226
+bugle_spmv,setup_slack_ns,0.032459
+bugle_spmv,synth_cells,60265
+bugle_spmv,timed_endpoints,41052
+bugle_spmv,wire_length_um,300182
 bugle_spmv4,bench_cycles,4583
 bugle_spmv4,bench_lanes,4
 bugle_spmv4,bench_nnz_per_kcycle,4000

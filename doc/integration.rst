@@ -134,7 +134,7 @@ crossed, which a capture on the 9th ``ring_clk`` edge after ``ring_rst_n``
 rises is the first to read (interface note, Crossing times).
 
 The macro has eight scan chains, each on one clock. Chains 0 to 6 hold 1,400
-or 1,401 flip-flops on ``clk`` and chain 7 holds 223 on ``ring_clk``.
+or 1,401 flip-flops on ``clk`` and chain 7 holds 224 on ``ring_clk``.
 ``scan_en`` must be held low in ``func``. It gates ``scan_out``, which is
 constant while it is low, and it is the test enable of every clock gate. The
 two reset synchronisers (five flip-flops each) are off the chains.
@@ -675,7 +675,7 @@ Four-lane scan chains
 ~~~~~~~~~~~~~~~~~~~~~
 
 The eight chains keep their ports and clocks. Chains 0 to 6 hold 1,517
-flip-flops each on ``clk`` and chain 7 holds 223 on ``ring_clk``, and the two
+flip-flops each on ``clk`` and chain 7 holds 224 on ``ring_clk``, and the two
 reset synchronisers stay off the chains.
 
 Four-lane port budgets
@@ -839,3 +839,22 @@ clean. In r51 it placed three delay cells and routed clean in 47 min. A
 build whose routed database meets the flow's hold, as both release builds
 do, is unchanged by it.
 
+Changes in release 1.2.1
+------------------------
+
+Release 1.2.1 changes one RTL file, and both macros were placed and routed
+again with release 1.2's flow. Pins, outline, port budgets and limits are
+unchanged, and so is each LEF. The Liberty views are written anew from the
+new layouts, and a parent must read them in place of release 1.2's.
+
+- After a ring reset the status word reads zero on captures at the 5th to
+  8th ``ring_clk`` edge after ``ring_rst_n`` rises, and the snapshot from
+  the 9th (`Configuration ring and scan`_). Release 1.2 returned counts from
+  before the reset, or a power-up value, on the 6th to 8th edges. A host
+  that reads the status right after a ring reset must capture on the 9th
+  edge or later.
+- The ring's scan chain holds 224 flip-flops (223 before), with the new flag.
+- The swap ECO gives the driver of a net with a load over 288 ps at SS its
+  SLVT twin. Each macro had one such net (r58, r59).
+- The four-lane build used the route ECO: one delay cell, the whole block
+  routed again, and no setup lost (r59).

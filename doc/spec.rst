@@ -434,7 +434,7 @@ flip-flops                        reason
 
 Each chain is stitched by location inside its clock domain. ``bugle_spmv``
 has seven balanced chains of 1,400 or 1,401 flip-flops on ``clk`` and one of
-223 on ``ring_clk``.
+224 on ``ring_clk``.
 
 Sizes and margins
 -----------------
@@ -997,10 +997,10 @@ their ten (five each, as in ``bugle_spmv``) off the chains, which leaves
 10,842 on eight chains, seven on ``clk`` and one on ``ring_clk``, on the same
 ``scan_in`` and ``scan_out`` ports.
 
-The ring chain has 223 flip-flops, as at three lanes. They are the 112-bit ring
+The ring chain has 224 flip-flops, as at three lanes. They are the 112-bit ring
 register, the 2-bit configuration register, the request flop, the 2-bit
-configuration word, the 104-bit status word and the two stages of the
-acknowledge synchroniser. ``bugle_config_ring`` takes no lane parameter and
+configuration word, the 104-bit status word, the status word's valid flag and
+the two stages of the acknowledge synchroniser. ``bugle_config_ring`` takes no lane parameter and
 no type from the package, so none of them depends on ``LANES``. The other
 10,619 flip-flops are on ``clk`` and make seven chains of 1,517 each. The
 stitch of the first placement will confirm these lengths.

@@ -21,17 +21,17 @@ bugle_spmv4,bench_cycles,4583
 bugle_spmv4,bench_lanes,4
 bugle_spmv4,bench_nnz_per_kcycle,4000
 bugle_spmv4,bench_xload_cycles,256
-bugle_spmv4,cell_area_um2,10502.1
+bugle_spmv4,cell_area_um2,10499.4
 bugle_spmv4,core_area_um2,25985.5
 bugle_spmv4,die_area_um2,27435.6
 bugle_spmv4,excepted_endpoints,448
 bugle_spmv4,exceptions,8
-bugle_spmv4,hold_slack_ns,0.010861
+bugle_spmv4,hold_slack_ns,0.010483
 bugle_spmv4,max_delays_ns,1
 bugle_spmv4,nnz_per_lane_kcycle,1000
 bugle_spmv4,period_ns,1
-bugle_spmv4,power_mw,72.0403
-bugle_spmv4,setup_slack_ns,0.025398
-bugle_spmv4,synth_cells,69967
-bugle_spmv4,timed_endpoints,44544
-bugle_spmv4,wire_length_um,362353
+bugle_spmv4,power_mw,72.0618
+bugle_spmv4,setup_slack_ns,0.025198
+bugle_spmv4,synth_cells,69945
+bugle_spmv4,timed_endpoints,44548
+bugle_spmv4,wire_length_um,364348

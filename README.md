@@ -11,13 +11,13 @@ macros, which differ only in the lane count (the define `BUGLE_LANES`):
 
 | macro | lanes | SRAM macros | nonzeros per cycle | rate at 1.0 GHz | status |
 | --- | --- | --- | --- | --- | --- |
-| `bugle_spmv` | 3 | 6 | up to 3 | 3 G nonzeros/s | release v1.2 (clean run r49), signed off; releases v1.1 and v1.0 before it |
-| `bugle_spmv4` | 4 | 8 | up to 4 | 4 G nonzeros/s | release v1.2 (clean run r50), signed off; release v1.1 before it |
+| `bugle_spmv` | 3 | 6 | up to 3 | 3 G nonzeros/s | release v1.2 (clean run r49), signed off; releases v1.1 and v1.0 before it; release 1.2.1 (the ring fix) laid out (r58), in its release runs |
+| `bugle_spmv4` | 4 | 8 | up to 4 | 4 G nonzeros/s | release v1.2 (clean run r50), signed off; release v1.1 before it; release 1.2.1 (the ring fix) laid out (r59), in its release runs |
 
 ![Routed layout of bugle_spmv](runs/bugle_spmv_routed.png)
 
-The picture is the routed three-lane macro of run r49, the clean run of
-release 1.2 (drawn by `make routed-picture`), M2 to M7 only (M2 blue, M3
+The picture is the routed three-lane macro of run r58, the working build of
+release 1.2.1 (drawn by `make routed-picture`), M2 to M7 only (M2 blue, M3
 green, M4 orange, M5 red, M6 purple, M7 black): the aligner at the west
 edge, the north SRAM row with lanes 0 and 1, lane 2 under lane 1 in the
 south row, and the multipliers, tree, accumulator and the result FIFO's
@@ -26,14 +26,45 @@ run r22, with a legend of its units, is in `runs/bugle_spmv_place.png`.
 
 ![Routed layout of bugle_spmv4](runs/bugle_spmv4_routed.png)
 
-The second picture is the routed four-lane macro of run r50, the clean run
-of release 1.2, drawn the same way: two lanes in each SRAM row, the north
+The second picture is the routed four-lane macro of run r59, the working
+build of release 1.2.1, drawn the same way: two lanes in each SRAM row, the north
 row flush with the north edge and the south row with the south edge, the
 aligner and the multipliers of lanes 0 and 2 in the west strip, the
 extractor and decoders at the band's west end, the multipliers of lanes 1
 and 3 east of the rows, then the tree, the accumulator and the result
 FIFO's strip. Its placement with the legend is
 `runs/bugle_spmv4_place.png`.
+
+## Release 1.2.1: what changed
+
+Release 1.2.1 mends the ring's status word after a ring reset. It changes one
+RTL file, the testbench, one step of the swap ECO and the documents, and both
+macros were placed and routed again with release 1.2's flow.
+
+- RTL (a954135): after a ring reset the first handshake round ended at once,
+  before the core had answered, and copied the core's unreset snapshot
+  register into the ring's status word. Captures on the 6th to 8th
+  `ring_clk` edge after `ring_rst_n` rose then read counts and error bits
+  from before the reset, or the register's power-up value. A ring-domain
+  flag now keeps the status word at zero until a round that the core
+  answered has ended, so those captures read zero and captures from the 9th
+  edge read the current snapshot (interface note, Crossing times).
+- Testbench (da5a622): the `reset_ring` run ends with captures on each of
+  the 5th to 9th edges after a ring reset during counting and after both
+  resets at either level of the ring's request, and `make ring-status` (in
+  CI) runs the same captures after power-up from Verilator starts of all
+  ones and of two random seeds at each lane count. Both fail on the old ring
+  (r57).
+- Swap ECO (3b8e24e): the driver of any net with a load over 288 ps at SS
+  takes its SLVT twin, which keeps the footprint. The three-lane build needed
+  it for one NAND2x1 of the result FIFO that placement had left 85 um from
+  its loads (335 ps at sign-off, 299.8 ps after the swap, r58).
+- Flow: `flow/config.mk` builds release 1.2's tree and chain order again; the
+  settings of the deferred power and area work are read only with
+  `BUGLE_POWER_TREE=1` (see the open items).
+- Documents (73e2d58): the gaps and errors that a reader of the interface
+  note, specification and integration notes met, each closed with the
+  design's present behaviour.
 
 ## Release 1.2: what changed
 
@@ -140,7 +171,7 @@ typical-only views and are estimates.
 | insertion delay | | 150.5 to 312.3 ps at SS, median 281.9 ps; 97.7 to 197.1 ps at FF | r49 clock figures |
 | slew, capacitance, fanout, port buffers | as Liberty and the SDC | 13 of 13 pass; worst slew 285.4 ps at SS, 304.3 ps at FF, against 320 ps | r49 electrical |
 | sustained throughput | 990 nonzeros per lane per 1,000 cycles | 999 a lane, 2,998 at 3 lanes (3.0 G nonzeros/s at 1.0 GHz) | r49 bench, goals |
-| x window reload | 256 cycles or fewer | 256 | r49 bench, goals |
+| x window reload | 256 cycles or fewer, from the first to the last beat of one load whose source never pauses | 256 | r49 bench, goals |
 | testbench on RTL and netlists | every run passes | bench 16 of 16 items; gate simulation 24 of 24 | r49 bench, gatesim |
 | coverage | 90% lines and branches | 100% lines, 100% branches (one unreachable state arm excluded) | r49 coverage |
 | mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught | r49 mutants, `doc/mutants.rst` |
@@ -220,7 +251,7 @@ typical-only SRAM views and are estimates.
 | clock slew at typical | 60 ps | 51.0 ps | r50 clocks, clock figures |
 | insertion delay | | 157.9 to 329.3 ps at SS, median 295.0 ps; 104.2 to 211.4 ps at FF | r50 clock figures |
 | sustained throughput | 990 nonzeros per lane per 1,000 cycles | 4,000 per 1,000 cycles at 4 lanes (4.0 G nonzeros/s at 1.0 GHz) | r50 bench, goals |
-| x window reload | 256 cycles or fewer | 256 | r50 bench, goals |
+| x window reload | 256 cycles or fewer, from the first to the last beat of one load whose source never pauses | 256 | r50 bench, goals |
 | testbench on RTL and netlists | every run passes | bench 16 of 16 items; gate simulation 24 of 24 | r50 bench, gatesim |
 | coverage | 90% lines and branches | 100% lines, 100% branches (one unreachable state arm excluded) | r50 coverage |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught | r50 mutants, `doc/mutants.rst` |
@@ -239,13 +270,12 @@ typical-only SRAM views and are estimates.
 
 ## What is closed and what is open
 
-**Release 1.3 in progress.** From commit 4a33bd5 on, the flow on the main
-branch is no longer release 1.2's, and neither macro is signed off with it:
-both stand as released at tag `v1.2` (f117340), which builds from its own
-checkout, and the release tables below are release 1.2's. `signoff/pending`
-lists the two sign-off items that the new flow leaves open in each macro
-(the committed views and recorded figures, both release 1.2's). The work so
-far, record by record:
+**Power and area work (release 1.3), deferred.** The ring fix of release
+1.2.1 came first, and was laid out with release 1.2's tree and chain order,
+which `flow/config.mk` gives by default. The settings of the tree sized for
+power stand in `flow/power_tree.mk`, outside the default build and CI, and
+`make signoff BUGLE_POWER_TREE=1` builds with them: r54 ran them at 4a33bd5
+and trial t14 at b08d4b1. The records so far:
 
 - r52: the power of release 1.2 by group, with the clock split and the
   register banks (standard cells 27.87 and 29.42 mW, of which the BUFx12
@@ -254,20 +284,20 @@ far, record by record:
   stitched again by clock leaf, leaf sizing on the tree's global route, an
   own clock driver beside each SRAM and the three-lane pointer copies as
   columns clocked from their window's leaves.
-- r54, the three-lane macro on 4a33bd5, routed and signed off but for the
-  two pending items: standard-cell power 24.78 mW (-11.1%), hold buffers
-  4,958 (shift links 1,853, against 4,539), setup +24.9 ps at sign-off and
-  -31.4 ps before the swap ECO, hold +9.0 ps at FF in both modes, SLVT cells
-  7,573 (49 more than release 1.2), port registers 45.3 ps from the mean
-  against the 50 ps limit, and the hold lost by each class between repair
-  and extraction.
+- r54, the three-lane macro on 4a33bd5, routed and signed off but for its
+  views and recorded figures: standard-cell power 24.78 mW (-11.1%), hold
+  buffers 4,958 (shift links 1,853, against 4,539), setup +24.9 ps at
+  sign-off and -31.4 ps before the swap ECO, hold +9.0 ps at FF in both
+  modes, SLVT cells 7,573 (49 more than release 1.2), port registers 45.3 ps
+  from the mean against the 50 ps limit, and the hold lost by each class
+  between repair and extraction.
 - r55, the four-lane macro on 4a33bd5: routed, +18.9 ps of setup before the
   swap ECO and 1,627 shift-link hold buffers; stopped in its route ECO before
   sign-off.
 - r56: the three-lane loop before the swap ECO, and trial t14 (fanout limit
   of 40 at three lanes, pointer copies on the earliest leaf of their window
-  endpoints), which is in the flow since the commit of r54's record and
-  read +12.4 ps at global route against -7.1 ps. It has not been routed.
+  endpoints), which read +12.4 ps at global route against -7.1 ps. It has
+  not been routed.
 
 Closed for both macros: the specification, model, cases and RTL of every unit
 (with the duplicate registers taken out, e9c57b9); the testbench, with
@@ -317,8 +347,10 @@ Open items:
   min on ten threads, and the flow's hold rose from 0.5 to 4.9 ps for 7 ps
   of the flow's setup (-41.0 to -48.0 ps before the swap ECO). The trial
   ran no sign-off on its database, so what the full reroute costs at
-  sign-off is not known. The change leaves the release builds as they are:
-  with no miss the ECO returns before any changed line (r51).
+  sign-off was not known until r59, the four-lane build of release 1.2.1,
+  where one delay cell and the reroute (63 min, 29.7 GB) cost no setup and
+  sign-off read hold at +10.5 ps. With no miss the ECO returns before any
+  changed line (r51, r58).
 - Hold buffers rose from 4,055 to 7,744 (three lanes) and from 3,267 to
   7,338 (four lanes), three quarters of the rise on scan shift links, which
   are repaired at the tree against 24 ps. No scan reorder against it was
@@ -436,8 +468,10 @@ The test command, which CI runs:
 It runs the model's self-test and checks the committed cases at three and
 four lanes against their generator, the four-state Icarus simulation of the
 RTL of both macros, `signoff run signoff/NAME.toml --only
-lock,design,bench,mutants,coverage` for both, and for both the flow through
-global placement, `signoff run --early` on the placed database and the
+lock,design,bench,mutants,coverage` and `make ring-status` (the bench's
+captures of the ring's status after power-up from Verilator starts of all
+ones and two random seeds) for both, and for both the flow through global
+placement, `signoff run --early` on the placed database and the
 floorplan, scan and bit-slice checks. `make ci` passed in 11 min 22 s on
 b08d4b1, with the release 1.3 flow, beside a detailed route on this
 machine. CI passed in 12 min 23 s on the landing of 1d057a3 (release 1.2's flow and checks, before the views fix of

@@ -68,6 +68,7 @@ r55    detailed route --            +18.9     --          -1.2      0          0
 r56    analysis       --            -31.4     --          --        --         --     --      r56_pointer_loop_routed.rst
 r57    RTL bench      --            --        --          --        --         --     --      r57_ring_status_after_reset.rst
 r58    GDS, sign-off  66,997        +32.5     0           +9.3      0          0      12,468  r58_three_lane_ring_fix.rst
+r59    GDS, sign-off  76,531        +25.2     0           +10.5     0          0      14,712  r59_four_lane_ring_fix.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -201,7 +202,9 @@ its DRC column the router's count.
 r58 is ``make signoff`` of the three-lane macro at a954135 in a working
 checkout, whose ECO and final stages ran again with the swap ECO of 3b8e24e;
 its area is the sign-off command's, and the views and recorded figures of
-release 1.2.1 were written from it.
+release 1.2.1 were written from it. r59 is ``make spmv4-signoff`` in the same
+checkout, whose route ECO placed one delay cell and routed the block again;
+the four-lane views and recorded figures of release 1.2.1 come from it.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

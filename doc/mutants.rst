@@ -10,7 +10,7 @@ ports cannot show it.
 Ring configuration word reloaded on every ring cycle
 ----------------------------------------------------
 
-    rtl/bugle_config_ring.sv:67: u_ring.round_done stuck at 1 as the
+    rtl/bugle_config_ring.sv:72: u_ring.round_done stuck at 1 as the
     condition of 'end else if (round_done) begin', in the logic of
     u_ring.config_word_q
 

@@ -237,12 +237,12 @@ paths:
 
 # RELEASE NETLIST
 # After a change to shared RTL, flow or checks, each macro's netlist must stay
-# equal to that of its last release, 1.1 for both. The release is synthesised
+# equal to that of its last release, 1.2.1 for both. The release is synthesised
 # from its commit in a folder of its own and the two netlists are compared
 # without their source attributes. The commit is named by its hash, since a
 # clone of the repository need not carry the release tags.
-RELEASE_NAME = v1.1
-RELEASE_COMMIT = 3e6750d939ccf2201b8396e7345338cd43519e98
+RELEASE_NAME = v1.2.1
+RELEASE_COMMIT = 3babeb941759f2a7314252cd84cc0834ad9fff46
 RELEASE_DIR = $(CURDIR)/build/release/$(RELEASE_NAME)/$(DESIGN)
 RELEASE_NETLIST = $(RELEASE_DIR)/$(BUILD_DIR)/flow/results/asap7/$(DESIGN)/base/1_2_yosys.v
 

@@ -28,6 +28,10 @@ read as in r58::
     Route ECO end: no hold miss, database unchanged
     ECO end: setup 32.5 ps at slow, hold 3.3 ps at fast, 0 clock drivers, 1 slew drivers and 10 cells to SLVT, 0 to LVT, 1 hold buffers, SLVT 11.6%
 
+The final database (``6_final.odb``) has r58's sha1, and the routed picture
+drawn by ``make routed-picture`` on r60's GDS equals r58's byte for byte
+(``runs/bugle_spmv_routed.png``).
+
 Sign-off
 --------
 

@@ -70,6 +70,7 @@ r57    RTL bench      --            --        --          --        --         -
 r58    GDS, sign-off  66,997        +32.5     0           +9.3      0          0      12,468  r58_three_lane_ring_fix.rst
 r59    GDS, sign-off  76,531        +25.2     0           +10.5     0          0      14,712  r59_four_lane_ring_fix.rst
 r60    GDS, sign-off  66,997        +32.5     0           +9.3      0          0      12,468  r60_release_three_lane.rst
+r61    GDS, sign-off  76,531        +25.2     0           +10.5     0          0      14,712  r61_release_four_lane.rst
 =====  =============  ============  ========  ==========  ========  =========  =====  ======  ==========================
 
 Area is the standard-cell and macro area in um2 that the flow reports after
@@ -210,6 +211,9 @@ r60 is the clean ``make signoff`` of 3babeb9, tag ``v1.2.1``, followed by
 ``signoff run --release`` on its build; its checkout was made at 153773b and
 moved to 3babeb9 during its detailed route, before any step that reads what
 the two commits hold differently. It equals r58 in every recorded figure.
+r61 is the clean ``make spmv4-signoff`` of 3babeb9 from the same checkout,
+followed by ``signoff run --release``; it equals r59 in every recorded
+figure.
 
 The CI flow from a clean checkout of 72ce154 failed at the lock check in
 19 min 23 s, because the trial folder held a stale copy of the locked limits

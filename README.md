@@ -11,13 +11,14 @@ macros, which differ only in the lane count (the define `BUGLE_LANES`):
 
 | macro | lanes | SRAM macros | nonzeros per cycle | rate at 1.0 GHz | status |
 | --- | --- | --- | --- | --- | --- |
-| `bugle_spmv` | 3 | 6 | up to 3 | 3 G nonzeros/s | release v1.2 (clean run r49), signed off; releases v1.1 and v1.0 before it; release 1.2.1 (the ring fix) laid out (r58), in its release runs |
-| `bugle_spmv4` | 4 | 8 | up to 4 | 4 G nonzeros/s | release v1.2 (clean run r50), signed off; release v1.1 before it; release 1.2.1 (the ring fix) laid out (r59), in its release runs |
+| `bugle_spmv` | 3 | 6 | up to 3 | 3 G nonzeros/s | release v1.2.1 (clean run r60), signed off; releases v1.2, v1.1 and v1.0 before it |
+| `bugle_spmv4` | 4 | 8 | up to 4 | 4 G nonzeros/s | release v1.2.1 (clean run r61), signed off; releases v1.2 and v1.1 before it |
 
 ![Routed layout of bugle_spmv](runs/bugle_spmv_routed.png)
 
 The picture is the routed three-lane macro of run r58, the working build of
-release 1.2.1 (drawn by `make routed-picture`), M2 to M7 only (M2 blue, M3
+release 1.2.1, whose layout the clean run r60 repeats (drawn by `make
+routed-picture`), M2 to M7 only (M2 blue, M3
 green, M4 orange, M5 red, M6 purple, M7 black): the aligner at the west
 edge, the north SRAM row with lanes 0 and 1, lane 2 under lane 1 in the
 south row, and the multipliers, tree, accumulator and the result FIFO's
@@ -27,7 +28,8 @@ run r22, with a legend of its units, is in `runs/bugle_spmv_place.png`.
 ![Routed layout of bugle_spmv4](runs/bugle_spmv4_routed.png)
 
 The second picture is the routed four-lane macro of run r59, the working
-build of release 1.2.1, drawn the same way: two lanes in each SRAM row, the north
+build of release 1.2.1, whose layout the clean run r61 repeats, drawn the
+same way: two lanes in each SRAM row, the north
 row flush with the north edge and the south row with the south edge, the
 aligner and the multipliers of lanes 0 and 2 in the west strip, the
 extractor and decoders at the band's west end, the multipliers of lanes 1
@@ -99,62 +101,64 @@ The integration notes (`doc/integration.rst`, "Changes in release 1.2",
 "Views", "Hold at the boundary and inside" and "Supply") give the reasons
 and the parent's side of each.
 
-## bugle_spmv: release v1.2
+## bugle_spmv: release v1.2.1
 
-**Status: release v1.2 (tag `v1.2` on f117340) is signed off.** Run r49,
-`make signoff` from a clean checkout of f117340, gave `SIGNOFF PASS` with 30
+**Status: release v1.2.1 (tag `v1.2.1` on 3babeb9) is signed off.** Run r60,
+`make signoff` from a clean checkout of 3babeb9, gave `SIGNOFF PASS` with 30
 checks and every project check passing, the views check in both modes and
 corners among them, and `signoff run signoff/bugle_spmv.toml --release` on
-its build passed (`runs/r49_release_three_lane.rst`). Releases v1.1 (tag
-`v1.1` on 3e6750d, clean run r39) and v1.0 (tag `v1.0` on 22acb71, clean run
-r23) stay as they were, each building from its own checkout.
+its build passed (`runs/r60_release_three_lane.rst`). Releases v1.2 (tag
+`v1.2` on f117340, clean run r49), v1.1 (tag `v1.1` on 3e6750d, clean run
+r39) and v1.0 (tag `v1.0` on 22acb71, clean run r23) stay as they were, each
+building from its own checkout, and each carries the status-word fault that
+release 1.2.1 mends.
 
-Release 1.2 against release 1.1, both from clean runs of their release
+Release 1.2.1 against release 1.2, both from clean runs of their release
 commits:
 
-| figure | release 1.1 (r39) | release 1.2 (r49) | change and its cause |
+| figure | release 1.2 (r49) | release 1.2.1 (r60) | change and its cause |
 | --- | --- | --- | --- |
-| setup slack, SS | +22.7 ps | +10.2 ps | -12.5 ps: hold buffers on near-critical paths, from the 6 ps of parent margin |
-| hold slack, FF, func / shift | +2.8 / +2.8 ps | +8.6 / +8.6 ps | +5.8 ps, the parent margin (goal 6 ps) |
-| hold buffers | 4,055 | 7,744 | +3,689, from the parent margin |
-|   SRAM inputs | 857 | 952 | +95 |
-|   functional | 1,825 | 2,253 | +428, mostly `mat_tdata` and `xld_tdata` capture |
-|   shift links | 1,373 | 4,539 | +3,166: a link between flops of one leaf has almost no data delay |
-| placed cells | 63,492 | 67,180 | +3,688 (+5.8%), the hold buffers |
-| wire | 298,097 um | 304,647 um | +2.2% |
-| power at the workload (TT) | 59.6 mW | 59.8 mW | +0.2 mW |
-| SLVT share | 11.8% | 11.2% | about as many SLVT cells among more cells |
-| IR drop, sign-off `ir`, VDD / VSS | 0.94 / 0.77% | 0.57 / 0.47% | -0.37 points, the M5 straps |
-| IR drop, flow's vectorless at SS, VDD / VSS | 3.12 / 3.09% | 1.80 / 1.76% | -1.32 points, the M5 straps (limit 2.5%) |
-| port registers from the mean (sign-off) | 25.7 ps | 26.1 ps | +0.4 ps |
-| insertion delay of `clk`, SS | 149.7 to 311.0 ps, median 279.4 | 150.5 to 312.3 ps, median 281.9 | +1 to 2 ps |
-| insertion delay of `clk`, FF | 97.6 to 195.0 ps | 97.7 to 197.1 ps, median 173.9 | +0.1 to 2.1 ps |
-| clock slew at typical | 47.2 ps | 47.5 ps | +0.3 ps |
-| utilization, routed (cells and macros) | 56.1% | 57.3% | +1.2 points, the hold buffers |
-| views against flat timing | up to 139 ps optimistic (r43) | 0.97 to 4.66 ps pessimistic | views from flat timing |
+| setup slack, SS | +10.2 ps | +32.5 ps | +22.3 ps: the new placement's pointer loop met setup before the swap ECO (+8.9 ps against -41.0 ps) |
+| hold slack, FF, func / shift | +8.6 / +8.6 ps | +9.3 / +9.3 ps | +0.7 ps (goal 6 ps) |
+| hold buffers | 7,744 | 7,670 | -74 |
+|   SRAM inputs | 952 | 921 | -31 |
+|   functional | 2,253 | 2,239 | -14 |
+|   shift links | 4,539 | 4,510 | -29 |
+| placed cells | 67,180 | 66,997 | -183 |
+| wire | 304,647 um | 300,182 um | -1.5% |
+| power at the workload (TT) | 59.8 mW | 59.8 mW | equal |
+| SLVT share | 11.2% | 11.6% (7,797 cells) | +0.4 points: the swap ECO's cells and placement |
+| IR drop, sign-off `ir`, VDD / VSS | 0.57 / 0.47% | 0.57 / 0.47% | equal |
+| IR drop, flow's vectorless at SS, VDD / VSS | 1.80 / 1.76% | 1.79 / 1.74% | within 0.02 points (limit 2.5%) |
+| port registers from the mean (sign-off) | 26.1 ps | 28.5 ps | +2.4 ps, within the 50 ps |
+| insertion delay of `clk`, SS | 150.5 to 312.3 ps, median 281.9 | 149.9 to 313.4 ps, median 281.0 | within 1.1 ps |
+| insertion delay of `clk`, FF | 97.7 to 197.1 ps, median 173.9 | 97.3 to 196.6 ps, median 173.7 | within 0.5 ps |
+| clock slew at typical | 47.5 ps | 47.5 ps | equal |
+| worst data slew, SS | 285.4 ps | 299.8 ps | +14.4 ps: the result FIFO net that the swap ECO's slew step mends |
+| utilization, routed (cells and macros) | 57.3% | 57.3% | equal |
+| views against flat timing | 0.97 to 4.66 ps pessimistic | 0.93 to 4.43 ps pessimistic | |
 
-Every target of release 1.1 stays met (the table below). The M5 straps cost
-1.3 points of M5 tracks at global route (8.2% against 6.9%), with no
-overflow (r44).
+Every target of release 1.2 stays met (the table below).
 
 **RTL freeze.** The RTL was frozen at commit 757f203 (three lanes), with the
 outline fixed at RTL freeze: core 186.624 x 116.640 um (432 rows, 1.6:1) and
 die 190.944 x 120.960 um, sized for 54% utilization from the first
-three-lane synthesis. It has changed three times since: in commit 56e358e, for
+three-lane synthesis. It has changed four times since: in commit 56e358e, for
 case 6 of the design review (a signature error now ends the stream until a
 core reset), in commit 1e737ef, which stores three times the value width
-without its bit 0 (records r15, r16), and in commit e9c57b9 (release 1.1:
-four registers that equalled another in every cycle taken out, records r27,
-r28, r31). One pair of registers that synthesis merges stays: bit 0 of the
-extractor's `value_offset_q` in lanes 0 and 2, which agree by arithmetic,
-are paired by the comparison at both lane counts, and would need a case for
-even lanes to take out (r31).
+without its bit 0 (records r15, r16), in commit e9c57b9 (release 1.1: four
+registers that equalled another in every cycle taken out, records r27, r28,
+r31), and in commit a954135 (release 1.2.1: the ring's status word after a
+ring reset, record r57). One pair of registers that synthesis merges stays:
+bit 0 of the extractor's `value_offset_q` in lanes 0 and 2, which agree by
+arithmetic, are paired by the comparison at both lane counts, and would need
+a case for even lanes to take out (r31).
 
 ### Targets and results
 
-Figures come from run r49, `make signoff` from a clean checkout of f117340
-(tag `v1.2`), and from `signoff run --release` on its build, unless the
-source says otherwise. Release 1.1's figures are in r39's record and in the
+Figures come from run r60, `make signoff` from a clean checkout of 3babeb9
+(tag `v1.2.1`), and from `signoff run --release` on its build, unless the
+source says otherwise. Release 1.2's figures are in r49's record and in the
 table above. Power, IR drop and paths through the SRAMs rest on their
 typical-only views and are estimates.
 
@@ -162,111 +166,119 @@ typical-only views and are estimates.
 | --- | --- | --- | --- |
 | lanes | 3 to 5, set from the first synthesis | 3 | r06 |
 | SRAM macros | a private x window and dictionary a lane | 6 | floorplan check |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +10.2 ps worst setup slack (func, SS), extracted | r49 sign-off slack |
-| setup and hold, every mode and corner | no negative slack | all 42 items pass; worst hold +8.6 ps (FF, func and shift) | r49 sign-off slack |
-| hold margin for a parent (release 1.2) | 6 ps of hold slack at FF in each mode | +8.56 ps in func and in shift | r49 goals |
-| port budgets, drivers, loads, exceptions | as the specification | sdc, constrained, exceptions pass | r49 sign-off |
-| port registers near the mean arrival | 5% of the period or 30 ps, the greater (50 ps) | 26.1 ps (sign-off); 21.1 ps at SS, 18.0 ps at FF (own, worst from the mean) | r49 clocks, clock figures |
-| clock slew at typical | 60 ps | 47.5 ps | r49 clocks, clock figures |
-| insertion delay | | 150.5 to 312.3 ps at SS, median 281.9 ps; 97.7 to 197.1 ps at FF | r49 clock figures |
-| slew, capacitance, fanout, port buffers | as Liberty and the SDC | 13 of 13 pass; worst slew 285.4 ps at SS, 304.3 ps at FF, against 320 ps | r49 electrical |
-| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 999 a lane, 2,998 at 3 lanes (3.0 G nonzeros/s at 1.0 GHz) | r49 bench, goals |
-| x window reload | 256 cycles or fewer, from the first to the last beat of one load whose source never pauses | 256 | r49 bench, goals |
-| testbench on RTL and netlists | every run passes | bench 16 of 16 items; gate simulation 24 of 24 | r49 bench, gatesim |
-| coverage | 90% lines and branches | 100% lines, 100% branches (one unreachable state arm excluded) | r49 coverage |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught | r49 mutants, `doc/mutants.rst` |
-| equivalence, structure, crossings | pass | pass | r49 sign-off |
-| RTL match | pass | pass, 6 of 6 items | r49 rtl |
-| placed cells | about 50,000 (ceiling 100,000) | 67,180 routed | r49 |
-| outline | core 1.6:1 at 54%, wide east to west | core 186.624 x 116.640 um, 54.1% at the floorplan, 57.3% routed (cells and macros) | r49 floorplan check, clock figures |
-| SLVT share | at most 25% of cells | 11.2% | r49 clock figures |
-| layers | signals to M7, M8 and M9 power only | signals M2 to M7; routing check passes | r49 routing, floorplan check |
-| bit-sliced registers | within 1 um of their sites, in bit order | 3,748 registers in 49 columns, worst 0.000 um; the check fails on a scripted fault copy | r49 bit-slice check, r17 fault copy |
-| scan | full scan, chains per clock domain | 7 chains of 1,400 or 1,401 flops on `clk`, 1 of 223 on `ring_clk`; shift simulation passes | r49 floorplan check, scan-sim |
-| four-state simulation | no control output unknown after reset | passes | r49 four-state |
-| static IR drop | 3% per rail | 0.57% (3.98 mV) at 59.8 mW (sign-off, workload at typical); the flow's own vectorless analysis at SS 1.80% (VDD) and 1.76% (VSS), held to 2.5% by `make ir-nodes` | r49 ir, power, ir-nodes |
-| routing, antennas | no violation | 0 router violations, routing check passes; ASAP7 has no antenna rules | r49 routing |
-| DRC | as the kit's stock blocks | no marker of a judged rule in 52 of 260 windows | r49 drc |
-| LVS | as the kit's stock blocks | pass (metal traced to cell pins) | r49 lvs |
-| unit regions | each unit in the region its area and data flow give, 10% outside at most | all 8 units within: the aligner 7.4% outside (the most), lane 0's multiplier 2.3% | r49 floorplan check |
-| hold buffers | counted by class | 7,744 (11.5% of cells): 2,253 functional, 4,539 shift links, 952 SRAM inputs | r49 hold classes |
-| hand-off views | views against flat timing in a parent, pin by pin, in func and shift at SS and FF; committed views rebuilt | pass: 0.97 to 4.66 ps pessimistic, none optimistic; hold inside the macro in the parent at FF +8.534 ps, the macro alone within 0.026 ps; `views/bugle_spmv*` match the build (rebuilt, 9 of 9) | r49 views check, rebuilt |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +32.5 ps worst setup slack (func, SS), extracted | r60 sign-off slack |
+| setup and hold, every mode and corner | no negative slack | all 42 items pass; worst hold +9.3 ps (FF, func and shift) | r60 sign-off slack |
+| hold margin for a parent (release 1.2) | 6 ps of hold slack at FF in each mode | +9.30 ps in func and in shift | r60 goals |
+| port budgets, drivers, loads, exceptions | as the specification | sdc, constrained, exceptions pass | r60 sign-off |
+| port registers near the mean arrival | 5% of the period or 30 ps, the greater (50 ps) | 28.5 ps (sign-off); 23.1 ps at SS, 17.2 ps at FF (own, worst from the mean) | r60 clocks, clock figures |
+| clock slew at typical | 60 ps | 47.5 ps | r60 clocks, clock figures |
+| insertion delay | | 149.9 to 313.4 ps at SS, median 281.0 ps; 97.3 to 196.6 ps at FF | r60 clock figures |
+| slew, capacitance, fanout, port buffers | as Liberty and the SDC | 13 of 13 pass; worst slew 299.8 ps at SS, 260.4 ps at FF, against 320 ps | r60 electrical |
+| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 999 a lane, 2,998 at 3 lanes (3.0 G nonzeros/s at 1.0 GHz) | r60 bench, goals |
+| x window reload | 256 cycles or fewer, from the first to the last beat of one load whose source never pauses | 256 | r60 bench, goals |
+| testbench on RTL and netlists | every run passes | bench 16 of 16 items; gate simulation 24 of 24 | r60 bench, gatesim |
+| ring status after resets | captures on the 5th to 8th `ring_clk` edge after a ring reset read zero, from the 9th the snapshot | `reset_ring` run and `make ring-status` pass; both fail on the old ring | r57, r60 bench |
+| coverage | 90% lines and branches | 100% lines, 100% branches (one unreachable state arm excluded) | r60 coverage |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 19 of 20 caught | r60 mutants, `doc/mutants.rst` |
+| equivalence, structure, crossings | pass | pass | r60 sign-off |
+| RTL match | pass | pass, 6 of 6 items | r60 rtl |
+| placed cells | about 50,000 (ceiling 100,000) | 66,997 routed | r60 |
+| outline | core 1.6:1 at 54%, wide east to west | core 186.624 x 116.640 um, 54.0% at the floorplan, 57.3% routed (cells and macros) | r60 floorplan check, clock figures |
+| SLVT share | at most 25% of cells | 11.6% | r60 clock figures |
+| layers | signals to M7, M8 and M9 power only | signals M2 to M7; routing check passes | r60 routing, floorplan check |
+| bit-sliced registers | within 1 um of their sites, in bit order | 3,748 registers in 49 columns, worst 0.000 um; the check fails on a scripted fault copy | r60 bit-slice check, r17 fault copy |
+| scan | full scan, chains per clock domain | 7 chains of 1,400 or 1,401 flops on `clk`, 1 of 224 on `ring_clk`; shift simulation passes | r60 floorplan check, scan-sim |
+| four-state simulation | no control output unknown after reset | passes | r60 four-state |
+| static IR drop | 3% per rail | 0.57% (3.98 mV) at 59.8 mW (sign-off, workload at typical); the flow's own vectorless analysis at SS 1.79% (VDD) and 1.74% (VSS), held to 2.5% by `make ir-nodes` | r60 ir, power, ir-nodes |
+| routing, antennas | no violation | 0 router violations, routing check passes; ASAP7 has no antenna rules | r60 routing |
+| DRC | as the kit's stock blocks | no marker of a judged rule in 52 of 260 windows | r60 drc |
+| LVS | as the kit's stock blocks | pass (metal traced to cell pins) | r60 lvs |
+| unit regions | each unit in the region its area and data flow give, 10% outside at most | all 8 units within: the aligner 7.5% outside (the most), lane 0's multiplier 2.5% | r60 floorplan check |
+| hold buffers | counted by class | 7,670 (11.4% of cells): 2,239 functional, 4,510 shift links, 921 SRAM inputs | r60 hold classes |
+| hand-off views | views against flat timing in a parent, pin by pin, in func and shift at SS and FF; committed views rebuilt | pass: 0.93 to 4.43 ps pessimistic, none optimistic; hold inside the macro in the parent at FF +9.299 ps, the macro alone within 0.026 ps; `views/bugle_spmv*` match the build (rebuilt, 9 of 9) | r60 views check, rebuilt |
 
-## bugle_spmv4: release v1.2
+## bugle_spmv4: release v1.2.1
 
-**Status: release v1.2 (tag `v1.2` on f117340) is signed off.** Run r50,
-`make spmv4-signoff` from a clean checkout of f117340, gave `SIGNOFF PASS`
-with 30 checks and every project check passing, the views check in both
-modes and corners among them, and `signoff run signoff/bugle_spmv4.toml
---release` on its build passed (`runs/r50_release_four_lane.rst`). Release
-v1.1 (tag `v1.1` on 3e6750d, clean run r40) stays as it was.
+**Status: release v1.2.1 (tag `v1.2.1` on 3babeb9) is signed off.** Run r61,
+`make spmv4-signoff` from a clean checkout of 3babeb9, gave `SIGNOFF PASS` with
+30 checks and every project check passing, the views check in both modes
+and corners among them, and `signoff run signoff/bugle_spmv4.toml
+--release` on its build passed (`runs/r61_release_four_lane.rst`). Releases
+v1.2 (tag `v1.2` on f117340, clean run r50) and v1.1 (tag `v1.1` on
+3e6750d, clean run r40) stay as they were, and each carries the status-word
+fault that release 1.2.1 mends.
 
-| figure | release 1.1 (r40) | release 1.2 (r50) | change and its cause |
+| figure | release 1.2 (r50) | release 1.2.1 (r61) | change and its cause |
 | --- | --- | --- | --- |
-| setup slack, SS | +28.7 ps | +25.4 ps | -3.3 ps: hold buffers, from the 6 ps of parent margin |
-| hold slack, FF, func / shift | +0.8 / +0.8 ps | +10.9 / +10.9 ps | +10.1 ps, the parent margin (goal 6 ps) |
-| hold buffers | 3,267 | 7,338 | +4,071, from the parent margin |
-|   SRAM inputs | 633 | 757 | +124 |
-|   functional | 2,042 | 2,478 | +436, mostly `mat_tdata` and `xld_tdata` capture |
-|   shift links | 592 | 4,103 | +3,511: a link between flops of one leaf has almost no data delay |
-| placed cells | 72,416 | 76,487 | +4,071 (+5.6%), the hold buffers |
-| wire | 352,845 um | 362,353 um | +2.7% |
-| power at the workload (TT) | 71.8 mW | 72.0 mW | +0.2 mW |
-| SLVT share | 12.1% | 11.5% | about as many SLVT cells among more cells |
-| IR drop, sign-off `ir`, VDD / VSS | 1.02 / 0.87% | 0.57 / 0.58% | -0.45 points, the M5 straps |
-| IR drop, flow's vectorless at SS, VDD / VSS | 2.63 / 2.63% | 1.78 / 1.76% | -0.85 points, the M5 straps (limit 2.5%) |
-| port registers from the mean (sign-off) | 27.1 ps | 33.1 ps | +6.0 ps, within the 50 ps |
-| insertion delay of `clk`, SS | 158.6 to 324.0 ps, median 294.1 | 157.9 to 329.3 ps, median 295.0 | up to +5.3 ps |
-| insertion delay of `clk`, FF | 105.0 to 207.0 ps | 104.2 to 211.4 ps, median 184.2 | up to +4.4 ps |
-| clock slew at typical | 54.7 ps | 51.0 ps | -3.7 ps |
-| utilization, routed (cells and macros) | 55.5% | 56.6% | +1.1 points, the hold buffers |
-| views against flat timing | up to 139 ps optimistic at three lanes (r43) | 0.95 to 4.48 ps pessimistic | views from flat timing |
+| setup slack, SS | +25.4 ps | +25.2 ps | -0.2 ps |
+| setup slack before the swap ECO (flow) | +2.4 ps | -7.6 ps | -10.0 ps: the new placement's pointer loop; the swap ECO took 27 cells to SLVT |
+| hold slack, FF, func / shift | +10.9 / +10.9 ps | +10.5 / +10.5 ps | -0.4 ps (goal 6 ps) |
+| route ECO | nothing to do | one delay cell, the block routed again | hold missed by 0.2 ps at one endpoint after routing |
+| hold buffers | 7,338 | 7,343 | +5 |
+|   SRAM inputs | 757 | 769 | +12 |
+|   functional | 2,478 | 2,501 | +23 |
+|   shift links | 4,103 | 4,073 | -30 |
+| placed cells | 76,487 | 76,531 | +44 |
+| wire | 362,353 um | 364,348 um | +0.6% |
+| power at the workload (TT) | 72.0 mW | 72.1 mW | +0.1 mW |
+| SLVT share | 11.5% | 11.5% (8,797 cells) | equal |
+| IR drop, sign-off `ir`, VDD / VSS | 0.57 / 0.58% | 0.63 / 0.58% | +0.06 points on VDD, at a clock buffer |
+| IR drop, flow's vectorless at SS, VDD / VSS | 1.78 / 1.76% | 1.68 / 1.75% | within 0.1 points (limit 2.5%) |
+| port registers from the mean (sign-off) | 33.1 ps | 31.6 ps | -1.5 ps, within the 50 ps |
+| insertion delay of `clk`, SS | 157.9 to 329.3 ps, median 295.0 | 153.4 to 329.2 ps, median 294.9 | within 4.5 ps |
+| insertion delay of `clk`, FF | 104.2 to 211.4 ps, median 184.2 | 100.0 to 208.5 ps, median 184.3 | within 4.2 ps |
+| clock slew at typical | 51.0 ps | 59.8 ps | +8.8 ps, one leaf in lane 2's multiplier, 0.2 ps under the 60 ps limit (see the open items) |
+| worst data slew, SS | 287.1 ps | 281.1 ps | -6.0 ps |
+| utilization, routed (cells and macros) | 56.6% | 56.6% | equal |
+| views against flat timing | 0.95 to 4.48 ps pessimistic | 0.95 to 4.44 ps pessimistic | |
 
-Every target of release 1.1 stays met (the table below).
+Every target of release 1.2 stays met (the table below).
 
 **RTL freeze and outline.** The derivative's RTL froze at 4547d77 and changed
-once since, in e9c57b9 (shared with the three-lane macro). Its outline is
-core 203.904 x 127.440 um (472 rows, 1.6:1, 54.0% with the macros) and die
-208.224 x 131.760 um (27,435.6 um2), in `flow/bugle_spmv4.mk`, which the
-locked limits hold as a goal (27,430 to 27,440 um2). Setup of its pointer
-loop rests on the swap ECO's SLVT twins (see the open items).
+twice since, in e9c57b9 and a954135 (both shared with the three-lane macro).
+Its outline is core 203.904 x 127.440 um (472 rows, 1.6:1, 54.0% with the
+macros) and die 208.224 x 131.760 um (27,435.6 um2), in
+`flow/bugle_spmv4.mk`, which the locked limits hold as a goal (27,430 to
+27,440 um2). Setup of its pointer loop rests on the swap ECO's SLVT twins
+(see the open items).
 
 ### Targets and results
 
-Figures come from run r50, `make spmv4-signoff` from a clean checkout of
-f117340 (tag `v1.2`), and from `signoff run --release` on its build, unless
+Figures come from run r61, `make spmv4-signoff` from a clean checkout of
+3babeb9 (tag `v1.2.1`), and from `signoff run --release` on its build, unless
 the source says otherwise. Power, IR drop and paths through the SRAMs rest on
 typical-only SRAM views and are estimates.
 
 | target | specification | measured | source |
 | --- | --- | --- | --- |
-| lanes | 4 | 4; the top is `bugle_spmv4` in the netlist, LEF, Liberty and GDS | r25, r50 |
+| lanes | 4 | 4; the top is `bugle_spmv4` in the netlist, LEF, Liberty and GDS | r25, r61 |
 | SRAM macros | a private x window and dictionary a lane | 8 | floorplan check |
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +25.4 ps worst setup slack (func, SS), extracted | r50 sign-off slack |
-| setup and hold, every mode and corner | no negative slack | 42 of 42 items; worst hold +10.9 ps (FF, func and shift) | r50 sign-off slack |
-| hold margin for a parent (release 1.2) | 6 ps of hold slack at FF in each mode | +10.86 ps in func and in shift | r50 goals |
-| slew, capacitance, fanout | as Liberty and the SDC | pass in both modes at every corner; worst slew 287.1 ps at SS against 320 ps | r50 electrical |
-| routing, DRC | no violation | 0 router violations; no judged marker in 59 of 294 windows | r50 routing, drc |
-| port registers near the mean arrival | 50 ps | 33.1 ps (sign-off); 25.9 ps at SS, 18.8 ps at FF (own) | r50 clocks, clock figures |
-| clock slew at typical | 60 ps | 51.0 ps | r50 clocks, clock figures |
-| insertion delay | | 157.9 to 329.3 ps at SS, median 295.0 ps; 104.2 to 211.4 ps at FF | r50 clock figures |
-| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 4,000 per 1,000 cycles at 4 lanes (4.0 G nonzeros/s at 1.0 GHz) | r50 bench, goals |
-| x window reload | 256 cycles or fewer, from the first to the last beat of one load whose source never pauses | 256 | r50 bench, goals |
-| testbench on RTL and netlists | every run passes | bench 16 of 16 items; gate simulation 24 of 24 | r50 bench, gatesim |
-| coverage | 90% lines and branches | 100% lines, 100% branches (one unreachable state arm excluded) | r50 coverage |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught | r50 mutants, `doc/mutants.rst` |
-| RTL match | pass | pass, 6 of 6 items | r50 rtl |
-| equivalence, structure, crossings, LVS | pass | pass | r50 sign-off |
-| placed cells | about 73,000 (the plan) | 76,487 | r50 |
-| outline | core 1.6:1 at 54%, wide east to west; die area goal 27,430 to 27,440 um2 | die 27,435.6 um2; 54.0% at the floorplan, 56.6% routed | r50 goals, clock figures |
-| SLVT share | at most 25% of cells | 11.5% | r50 clock figures |
-| bit-sliced registers | within 1 um of their sites, in bit order | 3,994 registers in 55 columns, worst 0.000 um | r50 bit-slice check |
-| scan | chains per clock domain on the same ports | 7 chains of 1,517 flops on `clk`, 1 of 223 on `ring_clk`; shift simulation passes | r50 scan-sim |
-| four-state simulation | no control output unknown after reset | passes | r50 four-state |
-| static IR drop | 3% per rail | 0.58% (4.09 mV) at 72.0 mW (sign-off, workload at typical); the flow's own vectorless analysis at SS 1.78% (VDD) and 1.76% (VSS), held to 2.5% by `make ir-nodes` | r50 ir, power, ir-nodes |
-| unit regions | each unit within 10% of its region | every unit within; lane 3's multiplier 9.3% outside, the most | r50 floorplan check |
-| hold buffers | counted by class | 7,338 (9.6% of cells): 2,478 functional, 4,103 shift links, 757 SRAM inputs | r50 hold classes |
-| hand-off views | views against flat timing in a parent, pin by pin, in func and shift at SS and FF; committed views rebuilt | pass: 0.95 to 4.48 ps pessimistic, none optimistic; hold inside the macro in the parent at FF +10.861 ps, equal to the macro alone; `views/bugle_spmv4*` match the build (rebuilt, 9 of 9) | r50 views check, rebuilt |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup 30 ps, hold 10 ps, 5% OCV | +25.2 ps worst setup slack (func, SS), extracted | r61 sign-off slack |
+| setup and hold, every mode and corner | no negative slack | 42 of 42 items; worst hold +10.5 ps (FF, func and shift) | r61 sign-off slack |
+| hold margin for a parent (release 1.2) | 6 ps of hold slack at FF in each mode | +10.48 ps in func and in shift | r61 goals |
+| slew, capacitance, fanout | as Liberty and the SDC | pass in both modes at every corner; worst slew 281.1 ps at SS, 284.3 ps at FF, against 320 ps | r61 electrical |
+| routing, DRC | no violation | 0 router violations; no judged marker in 59 of 294 windows | r61 routing, drc |
+| port registers near the mean arrival | 50 ps | 31.6 ps (sign-off); 27.6 ps at SS, 18.9 ps at FF (own) | r61 clocks, clock figures |
+| clock slew at typical | 60 ps | 59.8 ps | r61 clocks, clock figures |
+| insertion delay | | 153.4 to 329.2 ps at SS, median 294.9 ps; 100.0 to 208.5 ps at FF | r61 clock figures |
+| sustained throughput | 990 nonzeros per lane per 1,000 cycles | 4,000 per 1,000 cycles at 4 lanes (4.0 G nonzeros/s at 1.0 GHz) | r61 bench, goals |
+| x window reload | 256 cycles or fewer, from the first to the last beat of one load whose source never pauses | 256 | r61 bench, goals |
+| testbench on RTL and netlists | every run passes | bench 16 of 16 items; gate simulation 24 of 24 | r61 bench, gatesim |
+| ring status after resets | captures on the 5th to 8th `ring_clk` edge after a ring reset read zero, from the 9th the snapshot | `reset_ring` run and `make spmv4-ring-status` pass; both fail on the old ring | r57, r61 bench |
+| coverage | 90% lines and branches | 100% lines, 100% branches (one unreachable state arm excluded) | r61 coverage |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught | r61 mutants, `doc/mutants.rst` |
+| RTL match | pass | pass, 6 of 6 items | r61 rtl |
+| equivalence, structure, crossings, LVS | pass | pass | r61 sign-off |
+| placed cells | about 73,000 (the plan) | 76,531 | r61 |
+| outline | core 1.6:1 at 54%, wide east to west; die area goal 27,430 to 27,440 um2 | die 27,435.6 um2; 54.0% at the floorplan, 56.6% routed | r61 goals, clock figures |
+| SLVT share | at most 25% of cells | 11.5% | r61 clock figures |
+| bit-sliced registers | within 1 um of their sites, in bit order | 3,994 registers in 55 columns, worst 0.000 um | r61 bit-slice check |
+| scan | chains per clock domain on the same ports | 7 chains of 1,517 flops on `clk`, 1 of 224 on `ring_clk`; shift simulation passes | r61 scan-sim |
+| four-state simulation | no control output unknown after reset | passes | r61 four-state |
+| static IR drop | 3% per rail | 0.63% (4.40 mV) at 72.1 mW (sign-off, workload at typical); the flow's own vectorless analysis at SS 1.68% (VDD) and 1.75% (VSS), held to 2.5% by `make ir-nodes` | r61 ir, power, ir-nodes |
+| unit regions | each unit within 10% of its region | every unit within; lane 3's multiplier 7.0% outside, the most | r61 floorplan check |
+| hold buffers | counted by class | 7,343 (9.6% of cells): 2,501 functional, 4,073 shift links, 769 SRAM inputs | r61 hold classes |
+| hand-off views | views against flat timing in a parent, pin by pin, in func and shift at SS and FF; committed views rebuilt | pass: 0.95 to 4.44 ps pessimistic, none optimistic; hold inside the macro in the parent at FF +10.483 ps, the macro alone within 0.004 ps; `views/bugle_spmv4*` match the build (rebuilt, 9 of 9) | r61 views check, rebuilt |
 
 ## What is closed and what is open
 
@@ -307,54 +319,62 @@ design review rows through E5 (`doc/design_review.rst`); constraints for both
 modes; the flow to GDS with its project scripts; the shift and four-state
 simulations; CI for both macros (see the CI line below).
 
-Closed for release 1.2: both macros signed off from clean runs of one
-commit, f117340 (tag `v1.2`), with `signoff/pending` empty: r49 (`make
-signoff`) and r50 (`make spmv4-signoff`), each `SIGNOFF PASS` with 30 checks
+Closed for release 1.2.1: both macros signed off from clean runs of one
+commit, 3babeb9 (tag `v1.2.1`), with `signoff/pending` empty: r60 (`make
+signoff`) and r61 (`make spmv4-signoff`), each `SIGNOFF PASS` with 30 checks
 and every project check passing, and `signoff run --release` on each build
-passing. Its views were written on the clean builds of c46d533 (r47, r48),
-whose flow is the release's, and the release runs rebuilt them byte for
-byte; `runs/signoff.csv` was recorded from the working builds r44 and r45,
-which every clean run since equals. Item by item:
+passing. Its views and `runs/signoff.csv` were written from the working
+builds r58 and r59, whose flow is the release's, and the release runs
+rebuilt them. Item by item:
 
-- Views against flat timing: done. The check fails on release 1.1's views
-  (r43) and passes on release 1.2's in `func` and `shift` at SS and FF for
-  both macros (r49, r50); it failed once on c46d533's `shift` views by
-  0.48 ps (r47), fixed in the writer. The scan ports have arcs in the
-  `shift` views.
-- Hold margin for a parent: done. +8.6 ps and +10.9 ps at FF in both modes
-  (goals of 6 ps), and hold inside each macro in a flat parent equals the
-  macro alone within 0.03 ps. The 4 to 6 ps difference was not reproduced:
-  it appears only when the parent session loses the macro's parasitics
-  (r43, integration notes).
-- Grid share: done. The flow's vectorless analysis at SS reads 1.80% and
-  1.78% at worst (limit 2.5%); the sign-off figures are 0.57% and 0.58%.
-- Input hold buffers (E1): kept; the integration notes give them as the
-  cost of the 0 ps minimum input delay.
-- Route ECO with cells to place: done after the release (r51, below), with
-  the release builds shown unchanged by it.
-- Review rows E1 to E5: in `doc/design_review.rst`.
-- Release by commit: `make release-match` names release 1.1 by 3e6750d,
+- Ring status after a ring reset: mended in the RTL (a954135), stated in the
+  interface note's crossing times, and tested at both lane counts; the test
+  fails on the old ring (r57).
+- Both macros laid out again with release 1.2's flow and signed off; the
+  swap ECO's data-slew step (3b8e24e) mends the one net per macro that
+  placement left over 288 ps at SS.
+- Documents: the gaps and errors in the interface note, specification,
+  integration notes and README that a reader met, closed with the design's
+  present behaviour (73e2d58 and this README).
+- Release by commit: `make release-match` names release 1.2.1 by 3babeb9,
   and this README names each release's commit.
+
+Release 1.2 (f117340) closed the views against flat timing, the hold margin
+for a parent (goals of 6 ps at FF in both modes), the grid's share of the
+drop (the flow's vectorless analysis held to 2.5%) and review rows E1 to E5;
+each item stays closed in release 1.2.1, with the figures in the tables
+above.
 
 Open items:
 
-- The post-route hold ECO (`flow/route_eco.tcl`) of release 1.2 did not
-  route clean where it had cells to place (r46: 325 M1 and M2 spacing
-  violations with the neighbours' nets ripped; r36: DRT-1231). Since
-  release 1.2 it takes the wires off every signal net and routes the block
-  again along the incremental global route's guides: in r51, with three
-  delay cells on r44's database, the route ended with no violation in 47
-  min on ten threads, and the flow's hold rose from 0.5 to 4.9 ps for 7 ps
-  of the flow's setup (-41.0 to -48.0 ps before the swap ECO). The trial
-  ran no sign-off on its database, so what the full reroute costs at
-  sign-off was not known until r59, the four-lane build of release 1.2.1,
-  where one delay cell and the reroute (63 min, 29.7 GB) cost no setup and
-  sign-off read hold at +10.5 ps. With no miss the ECO returns before any
-  changed line (r51, r58).
-- Hold buffers rose from 4,055 to 7,744 (three lanes) and from 3,267 to
-  7,338 (four lanes), three quarters of the rise on scan shift links, which
-  are repaired at the tree against 24 ps. No scan reorder against it was
-  tried.
+- Where the routed database misses the flow's hold, the route ECO
+  (`flow/route_eco.tcl`) places delay cells and routes the whole block
+  again along the incremental global route's guides, since an incremental
+  route of the new cells' nets alone did not end clean (r36, r46). That
+  costs as much time and memory as the detailed route: in r59 one delay
+  cell took 63 min and 29.7 GB, with no setup lost and hold at +10.5 ps at
+  sign-off. With no miss the ECO returns before any changed line (r58).
+- The four-lane clock slew at typical reads 59.8 ps against the 60 ps limit
+  (r59, r61), on the leaf of `u_lane[2].u_mul/out_product[17]`. The swap
+  ECO gives a leaf driver its SLVT twin from 75 ps at SS, set from release
+  1.0's leaves, whose slew at SS ran 1.39 times that at TT; this leaf runs
+  1.18 times (70.7 ps at SS), so the ECO left it.
+- The ring-status test's power-up case shows the old fault only from some
+  Verilator starts: from all ones the core answers a round inside its own
+  reset and loads a zero snapshot, so `make ring-status` uses two random
+  seeds per lane count that keep a non-zero snapshot (r57). They depend on
+  Verilator 5.046 and the RTL's register names. The sign-off bench never
+  runs that case, since the locked runs do not name it. About half of
+  Verilator's random starts also trip RTL assertions in the accumulator,
+  gather and index decoder before the core reset acts, because those
+  assertions are gated by the synchronised reset; the RTL is unchanged.
+- A host cannot tell the zero status of the 5th to 8th `ring_clk` edges
+  after a ring reset from counts that are really zero, and must capture on
+  the 9th edge or later.
+- Hold buffers stand at 7,670 (three lanes) and 7,343 (four lanes), more
+  than half of them on scan shift links, which are repaired at the tree
+  against 24 ps. The chain order by clock leaf of the deferred power work
+  took them to 1,853 at three lanes (r54), and no release carries it yet.
 - Setup of the derivative's pointer loop rests on the swap ECO's SLVT twins:
   record r24's fixes (the pointer copies' clock, the layers of the loop's
   long nets) are still not made, and r32 shows 45 ps of launch-to-capture
@@ -378,6 +398,36 @@ Open items:
 - From release 1.0: the DRC deck judges about a fifth of the die's windows,
   and review rows T2 and T12 stay known limitations in the integration
   notes.
+
+## Release v1.2.1
+
+- Tag `v1.2.1` on commit 3babeb9. Both macros' clean runs are of that
+  commit, with an empty build folder beside the locked files, and no two
+  detailed routes (or route ECOs) overlapped. The checkout was made at
+  153773b, whose flow, RTL, constraints, testbench and three-lane views and
+  figures are those of 3babeb9, and was moved to 3babeb9, which adds only
+  the four-lane views and recorded figures and documents, while the
+  three-lane macro was in its detailed route, so that every sign-off step
+  read 3babeb9 (runs r60, r61).
+- `bugle_spmv`: run r60, `make signoff`, `SIGNOFF PASS` (30 checks; frozen,
+  antenna, levels and faults not applicable) and every project check
+  passing, the views check in `func` and `shift` at SS and FF among them;
+  `signoff run signoff/bugle_spmv.toml --release` on its build, `SIGNOFF
+  PASS`. Setup +32.5 ps at SS, hold +9.3 ps at FF in both modes, 66,997
+  cells, 59.8 mW, IR drop 0.57% (flow's 1.79%), 3.0 G nonzeros/s
+  (`runs/r60_release_three_lane.rst`).
+- `bugle_spmv4`: run r61, `make spmv4-signoff`, `SIGNOFF PASS` (30 checks,
+  the same four not applicable) and every project check passing, the views
+  check among them; `signoff run signoff/bugle_spmv4.toml --release` on its
+  build, `SIGNOFF PASS`. Setup +25.2 ps at SS, hold +10.5 ps at FF in both
+  modes, 76,531 cells, 72.1 mW, IR drop 0.63% (flow's 1.75%), 4.0 G
+  nonzeros/s (`runs/r61_release_four_lane.rst`).
+- Changes since release 1.2: see "Release 1.2.1: what changed" above.
+- Deliverables: `views/bugle_spmv*` and `views/bugle_spmv4*` (LEF, and late
+  and early Liberty of `func` and `shift` at SS and FF) are committed, and
+  `make signoff` and `make spmv4-signoff` rebuild the GDS, netlist, SPEF and
+  the hand-off SDC of each mode and corner into `build/handoff` and
+  `build/spmv4/handoff`.
 
 ## Release v1.2
 
@@ -472,21 +522,21 @@ lock,design,bench,mutants,coverage` and `make ring-status` (the bench's
 captures of the ring's status after power-up from Verilator starts of all
 ones and two random seeds) for both, and for both the flow through global
 placement, `signoff run --early` on the placed database and the
-floorplan, scan and bit-slice checks. `make ci` passed in 11 min 22 s on
-b08d4b1, with the release 1.3 flow, beside a detailed route on this
-machine. CI passed in 12 min 23 s on the landing of 1d057a3 (release 1.2's flow and checks, before the views fix of
-f117340, which CI does not reach), and `.ci/run` passed from a clean clone of
-2060231 with an empty `HOME` (its time was not recorded); release 1.1's
-clean clone of 1bd9da2 took 12 min 9 s.
+floorplan, scan and bit-slice checks. `make ci` passed in 18 min 55 s on bf8cccd
+(the release commit 3babeb9 with one run record more), run at the lowest
+priority beside two detailed routes on this machine; on b08d4b1 it took 11
+min 22 s beside one. `.ci/run` passed from a clean clone of 2060231 with an
+empty `HOME` (its time was not recorded); release 1.1's clean clone of
+1bd9da2 took 12 min 9 s.
 
-The whole sign-off of one macro takes about two hours from a clean checkout
-on this machine: r49 (three lanes) took 2 h 13 min, its detailed route
-1 h 4 min on twelve threads and 24.6 GB; r50's detailed route (four lanes)
-took 1 h 0 min and 27.8 GB. The two macros' detailed routes, and a route
-ECO that has work to do, each take a whole route's memory, so no two may run
-at once on this 48 GB machine. For both macros, run `make spmv4-grt` beside
-`make signoff`, and `make spmv4-signoff` once the three-lane fill stage has
-ended (about three hours in all, as for r49 and r50):
+The whole sign-off of one macro takes one and a half to two and a half
+hours from a clean checkout on this machine: in r58 the three-lane detailed
+route took 43 min on twelve threads and 23.9 GB, and in r59 the four-lane
+one 58 min and 27.9 GB, and its route ECO, which routed the block again,
+63 min and 29.7 GB. The two macros' detailed routes, and a route ECO that
+has work to do, each take a whole route's memory, so no two may run at once
+on this 48 GB machine. For both macros, run `make spmv4-grt` beside `make
+signoff`, and `make spmv4-signoff` once the three-lane fill stage has ended:
 
     make signoff
 
@@ -523,8 +573,8 @@ The derivative has the same targets with the prefix `spmv4-` (or
 Further targets: `make grt` (global routing, to judge a floorplan before
 detailed routing), `make hold-classes CHECK_ODB=6_final.odb` (hold buffers
 by the pins that their chains reach), `make release-match` (each macro's
-netlist against one synthesised from release 1.1's commit 3e6750d, named by
-its hash since a clone need not carry the tags; release 1.2 changed no RTL), `make ir-nodes` (the final
+netlist against one synthesised from release 1.2.1's commit 3babeb9, named
+by its hash since a clone need not carry the tags), `make ir-nodes` (the final
 report's IR analysis again on 6_final.odb, with each rail's worst node and
 the cells around it), `make paths`.
 
